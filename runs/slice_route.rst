@@ -141,7 +141,98 @@ picked up without any edit: 28,388 cells at synthesis, +3.0 ps and TNS 0
 after placement repair, and after the clock tree a setup WNS of -0.7 ps
 (TNS -1.1 ps) with hold at +19.9 ps after 2,947 hold buffers. Global route
 (87 s) left no overflow, with M2 at 37% and M3 at 37% of their capacity, and
-read -10.0 ps setup (TNS -38.0 ps) and +20.0 ps hold. Its detailed route was
-under way when this record was written; the routed figures belong to a later
-record.
+read -10.0 ps setup (TNS -38.0 ps) and +20.0 ps hold.
+
+The detailed route of slice-route-3 was stopped with the session that started
+it. It was run again from the same global route (``make slice-abstract``, 8
+threads; the thread count is the only change): four passes, 48 minutes, 13 GB,
+and no violation left::
+
+    pass           0       1       2      3      4
+    violations  11,110   1,814   1,243     35      0
+
+    Total wire length = 184144 um.
+    Total number of vias = 347030.
+
+Fill, the final report and extraction, the GDS (4 minutes) and the three
+timing views followed, one corner a session. The views now carry the clock
+pin's load from the built tree (7.6 fF at SS against the placed view's
+2,476 fF), and the slice's own clock latency at each corner
+(``snoop_slice_clock_CORNER.txt``, written by ``abstract.tcl``), which the
+top's tree needs::
+
+    slow     mean 180.7  min 164.6  max 193.6  registers 4871
+    typical  mean 136.8  min 124.7  max 148.0  registers 4871
+    fast     mean 111.9  min 101.5  max 122.2  registers 4871
+
+With the extracted parasitics at each corner (``make slice-slack
+SLICE_SLACK_SOURCE=6_final``) setup is -17.8 ps (TNS -61.2 ps) and hold
++16.1 ps. The five worst endpoints are the input queue's ``count`` and
+``update_count`` registers and ``update_ready``; ``make slice-lef-check``
+passes on the new LEF (44 M6 obstructions, all on supply straps).
+
+Whole sign-off run of the routed slice
+--------------------------------------
+
+``signoff run signoff/snoop_slice.toml`` (4 threads, 36 minutes) on this
+database. Every check but three passed on its merits; the ones marked FAIL
+below failed only because a pending row from before the route no longer
+matched a miss, which the run reports as a failure of its own::
+
+    PASS lock, design, size, coverage, bench, exceptions, constrained, sdc
+    FAIL structure, lvs, equiv, antenna, grid, routing, crossings, placement,
+         parasitics, electrical, corners, power, macros, clocks, ir
+         (each: nothing fails under the pending row: remove the row)
+    OPEN slack     setup/func/SS -17.8 ps and setup/bist/SS -17.8 ps,
+                   u_input_queue.read_pointer[1] to u_input_queue.count[2];
+                   16 of 14,965 endpoints miss in func, by 63.7 ps in all
+    OPEN gatesim   0 of 24: every test of the run that starts each register
+                   at one stops at the first clock edge on an assertion in
+                   the response unit
+    OPEN rtl       257 of 4,798 registers' next states differ from the RTL,
+                   all in u_fragment_queue.entry_evictions
+
+Sign-off's setup figure equals the flow's. The worst path is the input
+queue's count update: 20 cells from ``read_pointer`` through the next-count
+logic, and the capturing register is clocked 37 ps ahead of the launching one
+(168 against 205 ps), on another branch of the tree.
+
+The gate-level failure comes from the bench, not the netlist: it held
+``rst_n`` and ``apb_rst_n`` low from time zero, so an event-driven simulator
+saw no falling edge, and the reset synchronizers, started at one, never
+reset; the core then ran unreset and the response unit's assertion fired at
+the first edge. The bench now starts both resets high and drops them 1 ps
+later.
+
+The ``rtl`` failure is one of names: synthesis turned the fragment queue's
+``entry_evictions`` (32 entries of 4 bits, written in one loop without
+reset) into registers named by bit and then entry
+(``entry_evictions[2][31]`` holds entry 31's bit 2), and dropped bit 3, which
+it found constant. Register correspondence by name then pairs the wrong
+registers; ``equiv``, which compares the whole netlist with the RTL, passed.
+Writing each entry in a process of its own, as the fragment queue's other
+arrays are, is the RTL change planned for it; it rebuilds both levels, so it
+belongs to the RTL freeze.
+
+A sizing ECO on the routed slice (slice-eco-1)
+----------------------------------------------
+
+``flow/eco.tcl`` was tried on a copy of the routed slice, outside the flow's
+stages. The resizer could not be used on the routed database: its first pin
+swap crashed in the global router's bookkeeping when no global route was
+held, and with a global route it stopped on a net of three pins within half a
+micron::
+
+    [ERROR RSZ-0074] Failed to build tree from global routes for pin '_28799_/Y'
+    and net '_09697_' at grid (96045, 52725): found route to 1 pins, expected 2
+
+The script therefore sizes the cells of the failing paths itself, one at a
+time, keeping a larger drive only where it raises its endpoint's slack and
+leaves hold above its margin. Three passes sized 53 cells and took setup from
+-17.8 to -15.6 ps only: the count update is deep logic, not weak drivers. The
+ECO is not part of the slice's stages, and the slice stays as routed; the
+count path needs either useful skew (a clock buffer ahead of the count
+registers, which the 37 ps of skew against them invites, if the paths they
+launch have the room) or an RTL change for the freeze (the next count
+computed a cycle ahead).
 

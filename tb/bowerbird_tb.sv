@@ -11,8 +11,8 @@ module bowerbird_tb;
   bit clk_running = 1;
   logic clk = 1'b0;
   logic apb_clk = 1'b0;
-  logic rst_n = 1'b0;
-  logic apb_rst_n = 1'b0;
+  logic rst_n = 1'b1;
+  logic apb_rst_n = 1'b1;
 
   // DESIGN PORTS
   logic                   mesh_req_valid = 1'b0;
@@ -2023,6 +2023,13 @@ module bowerbird_tb;
     first_ready_cycle = -1;
     environment_ready = 1;
     $display("INFO test %s seed %0d period %0.3f ns", test_name, seed, clk_period_ns);
+
+    // POWER-ON RESET EDGE
+    // Both resets start released and fall 1 ps later, so that an event-driven simulator runs every
+    // register's asynchronous reset, also in gate-level runs that start every register at one.
+    #1ps;
+    rst_n = 1'b0;
+    apb_rst_n = 1'b0;
 
     case (test_name)
       "workload": test_workload();

@@ -21,6 +21,24 @@ if {[file exists $spef]} {
 
 # write_timing_model counts source latency into the arcs.
 set_clock_latency -source 0 [all_clocks]
+
+# CLOCK LATENCY
+# The mean, least and greatest clock arrival at the slice's registers, from its clk pin, at this
+# corner. The top's clock tree hangs each slice that much ahead of its own registers.
+if {$stage >= 4} {
+  set arrivals {}
+  foreach pin [all_registers -edge_triggered -clock_pins] {
+    if {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} continue
+    lappend arrivals [get_property $pin arrival_max_rise]
+  }
+  if {![llength $arrivals]} { error "no register clock pin found in the slice" }
+  set total 0.0
+  foreach value $arrivals { set total [expr {$total + $value}] }
+  set file [open $::env(SLICE_VIEWS)/snoop_slice_clock_$corner.txt w]
+  puts $file [format "mean %.1f min %.1f max %.1f registers %d" [expr {$total / [llength $arrivals]}] \
+    [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] [llength $arrivals]]
+  close $file
+}
 write_timing_model -scene $corner -library_name snoop_slice_$corner $::env(SLICE_VIEWS)/snoop_slice_$corner.lib
 if {$::env(SLICE_WRITE_LEF)} {
 
