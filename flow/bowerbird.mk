@@ -3,8 +3,8 @@ TOP_WORK = build/bowerbird
 TOP_CORES ?= 4
 TOP_SLICE_DIR ?= build/snoop_slice
 
-# The platform overwrites DONT_USE_CELLS, so the top's list goes on the command line. DFFHQx4 has no
-# scan twin, and synthesis would map every flop to it.
+# The platform overwrites DONT_USE_CELLS and MAKE_TRACKS, so the top's go on the command line.
+# DFFHQx4 has no scan twin, and synthesis would map every flop to it.
 TOP_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
 TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -16,6 +16,7 @@ TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	OBJECTS_DIR=$(abspath $(TOP_WORK)/objects) \
 	NUM_CORES=$(TOP_CORES) \
 	TOP_SLICE_DIR=$(abspath $(TOP_SLICE_DIR)) \
+	MAKE_TRACKS=$(abspath flow/bowerbird/tracks.tcl) \
 	DONT_USE_CELLS='$(TOP_DONT_USE)'
 
 TOP_SLICE_FILES = $(TOP_SLICE_DIR)/snoop_slice.lef $(TOP_SLICE_DIR)/snoop_slice_slow.lib $(TOP_SLICE_DIR)/snoop_slice_fast.lib \

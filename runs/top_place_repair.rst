@@ -146,3 +146,45 @@ of this run. The legalizer's outcome still hangs on where global placement
 leaves the port registers, as top-place-4 showed, so the placement blockages
 over the slice columns remain to be added.
 
+
+top-place-7 and top-place-8: M4 tracks on the slices' pins, cells into the spine
+---------------------------------------------------------------------------------
+
+Two floorplan changes went in together, on the placed slice's views with the
+clock pin's load set to the routed tree's (10.2 fF; a development copy outside
+the repository):
+
+- ``tracks.tcl`` moves the top's M4 grid to 0.036 um plus multiples of
+  0.048 um, which puts every pin of the south slices on a track without
+  moving them, and ``macros.tcl`` stands the north pair a whole number of M4
+  pitches above the south pair (y = 129.864 um, 6 nm lower than before).
+- Placement blockages over the slice columns. With them, global placement
+  diverged at its first step::
+
+      [ERROR GPL-0304] RePlAce diverged at initial iteration with steplength being nan.
+
+  The placer already treats the rowless columns as filled (4,511 dummy
+  instances), so the blockages over the slices counted them twice. A
+  blockage over only the channels between the slices was not tried.
+
+top-place-8 left the blockages out and instead moves, just ahead of the
+legalizer, every movable cell that lies outside the spine onto the spine's
+nearer edge at the same height (``spine_clamp.tcl``, PRE_DETAIL_PLACE_TCL).
+It moved 1,489 cells, and the legalizer then placed every cell within 9.8 um
+(mean 0.5 um)::
+
+    Spine: 1489 cells moved onto the spine's edges before legalization.
+    max displacement            9.8 u
+    worst slack max -0.80
+    worst slack min -12.23
+
+top-place-9: the routed slice's views
+-------------------------------------
+
+The top was rebuilt from synthesis on the routed slice's views
+(slice-route-3; ``make top-final TOP_CORES=8``). Before the tree, the SDC
+gives the slices' clock pins the slice's own latency (180.7 ps at SS) as a
+negative ideal latency, since the views count the slice's tree into every
+arc and the top's tree will hang the slices that much early. After placement
+repair, setup reads +5.6 ps (TNS 0), and hold with ideal clocks -159.7 ps
+(not repaired before the tree).

@@ -14,6 +14,18 @@ set_timing_derate -late 1.05
 set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeregfile_128x64]
 set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeregfile_128x64]
 
+# SLICE CLOCK PINS BEFORE THE TREE
+# The slice's timing views count its own clock tree into every arc, and the top's tree hangs each
+# slice that much ahead of the top's registers (clock_balance.tcl). Until the tree is built, the flow
+# names the slice's latency file in SLICE_CLOCK_FILE, and the slices' clock pins take the latency as a
+# negative ideal one. Sign-off and the flow after the tree time the built tree, and skip this.
+if {[info exists ::env(SLICE_CLOCK_FILE)] && !([info exists ::clock_tree_built] && $::clock_tree_built)} {
+  set slice_clock_file [open $::env(SLICE_CLOCK_FILE)]
+  set slice_clock_latency [lindex [read $slice_clock_file] 1]
+  close $slice_clock_file
+  set_clock_latency [expr {-$slice_clock_latency}] [get_pins u_slice_*/clk]
+}
+
 # TEST PINS
 # The flow leaves both pins free so that the shift paths get hold repair. Sign-off holds them at 0.
 if {[info exists ::env(SIGNOFF_MODE)]} {

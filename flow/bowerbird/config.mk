@@ -22,6 +22,8 @@ TOP_SLICE_DIR ?= $(TOP_ROOT)/build/snoop_slice
 export SLICE_LEF = $(TOP_SLICE_DIR)/snoop_slice.lef
 export SLICE_SLOW_LIB = $(TOP_SLICE_DIR)/snoop_slice_slow.lib
 export SLICE_FAST_LIB = $(TOP_SLICE_DIR)/snoop_slice_fast.lib
+# The mean clock latency of the slice's registers behind its clk pin at SS, from the slice's views.
+export SLICE_CLOCK_FILE ?= $(TOP_SLICE_DIR)/snoop_slice_clock_slow.txt
 
 # The slice's layout is its routed run's, whichever views the top is placed against.
 export SLICE_GDS ?= $(TOP_ROOT)/build/snoop_slice/results/6_final.gds
@@ -79,6 +81,7 @@ export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_FLOW)/place.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_FLOW)/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/spine_cut.tcl
 
+export PRE_DETAIL_PLACE_TCL = $(TOP_FLOW)/spine_clamp.tcl
 # improve_placement moves fenced flops out of their fences (DPL-0008), so only the legalizer runs.
 export ENABLE_DPO = 0
 export POST_DETAIL_PLACE_TCL = $(TOP_FLOW)/place_repair.tcl
@@ -86,6 +89,15 @@ export POST_DETAIL_PLACE_TCL = $(TOP_FLOW)/place_repair.tcl
 # CLOCK TREE
 # Timing is repaired in post_cts.tcl, once the port budgets count from the built tree.
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+# One tree for registers and clock gates alike (-no_insertion_delay): by default the gates join the
+# slices on a macro tree balanced apart from the registers, which clocked the gated registers 160 ps
+# ahead of the free ones (top-cts-2). clock_balance.tcl then hangs the slices ahead and delays the
+# early groups of clock pins.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list $(CTS_BUF_LIST) -no_insertion_delay
+# clock_balance.tcl delays every group of clock pins more than the tolerance ahead of the arrival at
+# the percentile, and moves the gates more than the tolerance behind it up the tree.
+export CLOCK_BALANCE_PERCENTILE = 50
+export CLOCK_BALANCE_TOLERANCE = 10
 export PRE_CTS_TCL = $(TOP_FLOW)/pre_cts.tcl
 export POST_CTS_TCL = $(TOP_FLOW)/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
@@ -98,5 +110,8 @@ export FASTROUTE_TCL = $(TOP_FLOW)/fastroute.tcl
 export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/global_route_report.tcl
 
 # TIMING REPAIR
-export HOLD_SLACK_MARGIN = 20
+# Hold is repaired to 10 ps. A scan shift path from one register's QN to its neighbour's SI has about
+# 16 ps at FF on a balanced tree, so a margin of 20 put a buffer on nearly every one of the top's
+# 11,700 (10,631 hold buffers and the resizer's buffer limit in a trial on the balanced tree).
+export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0

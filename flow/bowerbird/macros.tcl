@@ -18,6 +18,7 @@ if {[llength $slice_insts] != 4} { error "expected 4 snoop_slice instances, foun
 set slice_master [[lindex $slice_insts 0] getMaster]
 set slice_width [expr {[$slice_master getWidth] / double($dbu)}]
 set slice_height [expr {[$slice_master getHeight] / double($dbu)}]
+set slice_height_dbu [$slice_master getHeight]
 foreach inst $slice_insts {
   set name [$inst getName]
   if {![regexp {^u_slice_(n|s)(w|e)$} $name -> level side]} { error "slice $name has no place in the floorplan" }
@@ -29,7 +30,11 @@ foreach inst $slice_insts {
     set orient MY
   }
   if {$level eq "n"} {
-    set y [expr {[$core yMax] / double($dbu) - $slice_height}]
+    # A whole number of M4 pitches above the south slices, so that both pairs' pins lie on the M4
+    # tracks that tracks.tcl set for the south pair.
+    set pitch [expr {round(0.048 * $dbu)}]
+    set rise [expr {[$core yMax] - $slice_height_dbu - [$core yMin]}]
+    set y [expr {([$core yMin] + $rise / $pitch * $pitch) / double($dbu)}]
   } else {
     set y [expr {[$core yMin] / double($dbu)}]
   }

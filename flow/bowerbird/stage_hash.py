@@ -17,7 +17,7 @@ OWN_VARIABLES = {
     "floorplan": ["SPINE_WIDTH", "SLICE_CHANNEL", "EDGE_MARGIN", "REGFILE_CHANNEL", "FASTROUTE_TCL",
                   "LAYER_PARASITICS_FILE"],
     "place": ["PASS_FENCE_DENSITY", "PASS_FENCE_OFFSET", "ENABLE_DPO"],
-    "cts": ["TOP_SDC"],
+    "cts": ["TOP_SDC", "CTS_ARGS", "SLICE_CLOCK_FILE", "CLOCK_BALANCE_PERCENTILE", "CLOCK_BALANCE_TOLERANCE"],
     "grt": ["FASTROUTE_TCL"],
     "route": [],
     "final": ["SLICE_GDS"],

@@ -1,0 +1,340 @@
+# CLOCK BALANCE
+# Sourced by post_cts.tcl on the built tree of clk, before timing repair.
+#
+# The tree is built with -no_insertion_delay, so the clock gates stand on it as sinks beside the free
+# registers, and the registers behind a gate are clocked later than the free ones by the gate and the
+# gate's own subtree (110 ps on the mean at SS, up to 230). The slices leave the clock before the tree
+# (pre_cts.tcl), since their registers sit a tree's depth behind their clk pin.
+#
+# Here each slice's pin goes up the tree, to the ancestor net whose arrival is the target less the
+# slice's own latency (from the slice's views), and then every group of clock pins that arrives more
+# than a tolerance ahead of the target is delayed by buffers at its pins: a clock gate's CLK pin, or
+# the free registers of one leaf net. The target is a high percentile of the registers' arrivals, so
+# that few groups need to be pulled earlier, which buffers can't do.
+#
+# Arrivals are the slow corner's, with placement parasitics. The result is printed per kind of sink.
+
+proc cb_is_tree_cell {inst} {
+  return [regexp {^(BUF|INV)} [[$inst getMaster] getName]]
+}
+
+proc cb_is_gate {inst} {
+  return [regexp {^ICG} [[$inst getMaster] getName]]
+}
+
+proc cb_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return $iterm }
+  }
+  return ""
+}
+
+proc cb_arrival {iterm} {
+  set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  set pin [get_pins -quiet $name]
+  if {[llength $pin] != 1} { error "clock balance: no single pin named $name" }
+  return [get_property $pin arrival_max_rise]
+}
+
+proc cb_mean {values} {
+  set total 0.0
+  foreach value $values { set total [expr {$total + $value}] }
+  return [expr {$total / [llength $values]}]
+}
+
+# Sinks reached from a net through tree cells: register clock pins, gate clock pins and block pins.
+# The walk stops at a gate, whose registers belong to the gate.
+proc cb_walk {net parent_var sinks_var} {
+  upvar $parent_var parent
+  upvar $sinks_var sinks
+  set nets [list $net]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[cb_is_tree_cell $inst]} {
+        set output [$inst getFirstOutput]
+        if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+        set child [$output getNet]
+        if {[info exists parent($child)]} continue
+        set parent($child) $net
+        lappend nets $child
+      } elseif {[cb_is_gate $inst] && [[$iterm getMTerm] getName] eq "CLK"} {
+        lappend sinks [list gate $iterm]
+      } elseif {[$iterm isClocked]} {
+        lappend sinks [list register $iterm]
+      }
+    }
+  }
+}
+
+proc cb_ancestors {net parent_var} {
+  upvar $parent_var parent
+  set chain [list $net]
+  while {[info exists parent($net)]} {
+    set net $parent($net)
+    lappend chain $net
+  }
+  return $chain
+}
+
+# The arrival a sink would see on a net: the driver's output, or the port's for the root.
+proc cb_net_arrival {net} {
+  set driver [cb_driver $net]
+  if {$driver eq ""} { return 0.0 }
+  return [cb_arrival $driver]
+}
+
+# The ancestor of a chain whose arrival lies nearest to the target.
+proc cb_best_net {chain target} {
+  set best ""
+  foreach net $chain {
+    set arrival [cb_net_arrival $net]
+    set error [expr {abs($arrival - $target)}]
+    if {$best eq "" || $error < [lindex $best 0]} { set best [list $error $net $arrival] }
+  }
+  return $best
+}
+
+# A buffer between the pins and their net, at (x, y), built in the database: the timer follows the
+# database's edits, and insert_buffer took half a second a buffer here.
+proc cb_insert {pins x y name} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+  set source [[lindex $pins 0] getNet]
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  set inst [odb::dbInst_create $block $master $name]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $source
+  [$inst findITerm Y] connect $net
+  foreach pin $pins {
+    $pin disconnect
+    $pin connect $net
+  }
+}
+
+proc cb_report {label values} {
+  if {![llength $values]} {
+    puts [format "  %-22s none" $label]
+    return
+  }
+  puts [format "  %-22s %6d  mean %6.1f  min %6.1f  max %6.1f" $label [llength $values] [cb_mean $values] \
+    [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+}
+
+# Arrivals of the free registers, of each gate's registers and of each slice's registers.
+proc cb_measure {root slice_latency title} {
+  set parent() ""
+  set sinks {}
+  cb_walk $root parent sinks
+  set free {}
+  set gated {}
+  foreach sink $sinks {
+    lassign $sink kind iterm
+    if {$kind eq "register"} {
+      if {![[[$iterm getInst] getMaster] isBlock]} { lappend free [cb_arrival $iterm] }
+    } else {
+      set gate_sinks {}
+      set gate_parent() ""
+      cb_walk [[[$iterm getInst] getFirstOutput] getNet] gate_parent gate_sinks
+      foreach gate_sink $gate_sinks {
+        lassign $gate_sink gate_kind gate_iterm
+        if {$gate_kind eq "register"} { lappend gated [cb_arrival $gate_iterm] }
+      }
+    }
+  }
+  set slices {}
+  foreach entry $::slice_clocks {
+    set pin [lindex $entry 0]
+    if {[$pin getNet] ne "NULL"} { lappend slices [expr {[cb_arrival $pin] + $slice_latency}] }
+  }
+  puts "Clock arrivals at SS, $title:"
+  cb_report "free registers" $free
+  cb_report "gated registers" $gated
+  cb_report "slice registers (est.)" $slices
+  return [list $free $gated $slices]
+}
+
+# GROUPS
+# A group is a set of clock pins that share one arrival: a clock gate's CLK pin, whose arrival is the
+# mean of the registers behind the gate, or the free registers on one leaf net.
+proc cb_groups {root} {
+  set parent() ""
+  set sinks {}
+  cb_walk $root parent sinks
+  set groups {}
+  set free [dict create]
+  foreach sink $sinks {
+    lassign $sink kind iterm
+    if {$kind eq "gate"} {
+      set gate_parent() ""
+      set gate_sinks {}
+      cb_walk [[[$iterm getInst] getFirstOutput] getNet] gate_parent gate_sinks
+      set behind {}
+      foreach gate_sink $gate_sinks {
+        lassign $gate_sink gate_kind gate_iterm
+        if {$gate_kind eq "register"} { lappend behind [cb_arrival $gate_iterm] }
+      }
+      if {[llength $behind]} { lappend groups [list [cb_mean $behind] [llength $behind] [list $iterm]] }
+    } elseif {![[[$iterm getInst] getMaster] isBlock]} {
+      dict lappend free [$iterm getNet] $iterm
+    }
+  }
+  dict for {net pins} $free {
+    lappend groups [list [cb_mean [lmap pin $pins {cb_arrival $pin}]] [llength $pins] $pins]
+  }
+  return $groups
+}
+
+# The arrival below which the given share of the registers lies.
+proc cb_percentile {groups percent} {
+  set sorted [lsort -real -index 0 $groups]
+  set total 0
+  foreach group $sorted { incr total [lindex $group 1] }
+  set count 0
+  foreach group $sorted {
+    incr count [lindex $group 1]
+    if {$count >= $total * $percent / 100.0} { return [lindex $group 0] }
+  }
+  return [lindex $sorted end 0]
+}
+
+set cb_block [ord::get_db_block]
+set cb_root [[$cb_block findBTerm clk] getNet]
+set cb_slice_latency [lindex [split [string trim [read [set cb_file [open $::env(SLICE_CLOCK_FILE)]]]]] 1]
+close $cb_file
+if {![string is double -strict $cb_slice_latency]} { error "no mean latency in $::env(SLICE_CLOCK_FILE)" }
+puts "Slice clock latency from the slice's views: $cb_slice_latency ps"
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+cb_measure $cb_root $cb_slice_latency "as built"
+set cb_parent() ""
+set cb_sinks {}
+cb_walk $cb_root cb_parent cb_sinks
+set cb_target [cb_percentile [cb_groups $cb_root] $::env(CLOCK_BALANCE_PERCENTILE)]
+
+# SLICES ON
+# Each slice's pin starts from the leaf buffer nearest to it and goes up to the net whose arrival is
+# the target less the slice's latency.
+set cb_leaves {}
+foreach net [array names cb_parent] {
+  if {$net eq ""} continue
+  foreach iterm [$net getITerms] {
+    if {[$iterm isClocked] && [$iterm isInputSignal]} { lappend cb_leaves $net; break }
+  }
+}
+foreach entry $::slice_clocks {
+  set pin [lindex $entry 0]
+  lassign [$pin getAvgXY] found x y
+  set best ""
+  foreach net $cb_leaves {
+    set driver [cb_driver $net]
+    if {$driver eq ""} continue
+    lassign [[$driver getInst] getLocation] leaf_x leaf_y
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$best eq "" || $distance < [lindex $best 0]} { set best [list $distance $net] }
+  }
+  set chain [cb_ancestors [lindex $best 1] cb_parent]
+  lassign [cb_best_net $chain [expr {$cb_target - $cb_slice_latency}]] error net arrival
+  $pin connect $net
+  puts "[[$pin getInst] getName]/clk: on [$net getName] (arrival [format %.1f $arrival] ps, target [format %.1f [expr {$cb_target - $cb_slice_latency}]])"
+}
+
+# TARGET
+# The arrival below which CLOCK_BALANCE_PERCENTILE percent of the registers lie, once the slices hang
+# on the tree. As built, the free registers arrive at 280 to 320 ps, most gated ones at 360 to 400, and
+# five large gates (the ingress beat gate and the four merge lines, 2,716 registers) at 470 to 510.
+estimate_parasitics -placement
+set cb_groups [cb_groups $cb_root]
+set cb_target [cb_percentile $cb_groups $::env(CLOCK_BALANCE_PERCENTILE)]
+set cb_tolerance $::env(CLOCK_BALANCE_TOLERANCE)
+puts [format "Clock balance: %d groups, target %.1f ps (%s%% of the registers at or before it)" \
+  [llength $cb_groups] $cb_target $::env(CLOCK_BALANCE_PERCENTILE)]
+
+# LATE GATES UP
+# A gate whose registers arrive more than the tolerance after the target moves up the tree, to the
+# ancestor net whose arrival lies nearest to its pin's less the excess.
+set cb_parent() ""
+set cb_sinks {}
+cb_walk $cb_root cb_parent cb_sinks
+set cb_moved 0
+foreach group $cb_groups {
+  lassign $group arrival registers pins
+  set pin [lindex $pins 0]
+  if {$arrival - $cb_target <= $cb_tolerance || ![cb_is_gate [$pin getInst]]} continue
+  set wanted [expr {[cb_arrival $pin] - ($arrival - $cb_target)}]
+  lassign [cb_best_net [cb_ancestors [$pin getNet] cb_parent] $wanted] error net net_arrival
+  if {$net eq [$pin getNet]} continue
+  puts [format "  %s: %d registers at %.1f ps, CLK from %.1f to %.1f ps" [[$pin getInst] getName] $registers \
+    $arrival [cb_arrival $pin] $net_arrival]
+  $pin disconnect
+  $pin connect $net
+  incr cb_moved
+}
+puts "Clock balance: $cb_moved late clock gates moved up the tree."
+
+# EARLY GROUPS DELAYED
+# Every group more than the tolerance ahead of the target gets a chain of BUFx2 ahead of its pins, near
+# them: as many as the gap holds at the delay that one buffer gave that group in the round before (the
+# mean over all groups where it has none, 20 ps to start with), and at least one, until none is early.
+set cb_inserted 0
+set cb_step 20.0
+for {set cb_round 1} {$cb_round <= 8} {incr cb_round} {
+  estimate_parasitics -placement
+  set cb_groups [cb_groups $cb_root]
+  set cb_early {}
+  foreach group $cb_groups {
+    lassign $group arrival registers pins
+    if {$cb_target - $arrival > $cb_tolerance} { lappend cb_early $group }
+  }
+  if {![llength $cb_early]} break
+  if {$cb_round > 1} {
+    # The delay that one buffer gave, over the groups delayed in the round before.
+    set gained 0.0
+    set added 0
+    foreach group $cb_groups {
+      lassign $group arrival registers pins
+      set key [lindex $pins 0]
+      if {![info exists cb_before($key)]} continue
+      lassign $cb_before($key) before count
+      set gained [expr {$gained + $arrival - $before}]
+      incr added $count
+      if {$arrival > $before} { set cb_gain($key) [expr {($arrival - $before) / $count}] }
+    }
+    if {$added && $gained > 0} { set cb_step [expr {$gained / $added}] }
+  }
+  array unset cb_before
+  set buffers 0
+  foreach group $cb_early {
+    lassign $group arrival registers pins
+    set step $cb_step
+    if {[info exists cb_gain([lindex $pins 0])]} { set step $cb_gain([lindex $pins 0]) }
+    set count [expr {max(1, int(($cb_target - $arrival) / $step))}]
+    set cb_before([lindex $pins 0]) [list $arrival $count]
+    set sum_x 0
+    set sum_y 0
+    foreach pin $pins {
+      lassign [$pin getAvgXY] found x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    set x [expr {$sum_x / [llength $pins]}]
+    set y [expr {$sum_y / [llength $pins]}]
+    for {set i 0} {$i < $count} {incr i} {
+      cb_insert $pins $x $y clock_balance_$cb_inserted
+      incr cb_inserted
+      incr buffers
+    }
+  }
+  puts [format "Clock balance round %d: %d groups early, %d buffers at %.1f ps each" $cb_round \
+    [llength $cb_early] $buffers $cb_step]
+}
+if {[llength $cb_early]} { puts "Clock balance: [llength $cb_early] groups still early after the last round" }
+puts "Clock balance: $cb_inserted buffers inserted"
+global_connect
+cb_measure $cb_root $cb_slice_latency "balanced"
