@@ -57,3 +57,27 @@ reset-xcheck-bad:
 	@if bash scripts/reset_xcheck/run.sh build/reset_xcheck/bad/source build/reset_xcheck/bad/work; then \
 		echo "reset check passed a bad design"; exit 1; fi
 	grep -q 'unknown control output' build/reset_xcheck/bad/work/sim.log
+
+# SIGN-OFF
+# Both levels from their sources to GDS (each stage reruns only when its inputs changed), the whole
+# sign-off run of each level in every mode, and the project's own checks, each beside the case it
+# must reject. Every step runs even when one before it failed; the target fails if any did, and
+# build/signoff/summary.txt lists each step's outcome.
+SIGNOFF_THREADS ?= 8
+OWN_CHECKS := reset-xcheck reset-xcheck-bad latency latency-bad scan-shift scan-shift-bad \
+	slvt-share slvt-share-bad macro-margin macro-margin-bad flat-timing flat-timing-bad \
+	port-budgets port-budgets-bad slice-utilization slice-utilization-bad slice-lef-check
+signoff:
+	$(MAKE) slice-abstract SLICE_THREADS=$(SIGNOFF_THREADS)
+	$(MAKE) top-final TOP_CORES=$(SIGNOFF_THREADS)
+	@mkdir -p build/signoff; summary=build/signoff/summary.txt; : > $$summary; status=0; \
+	for level in snoop_slice bowerbird; do \
+		if signoff run signoff/$$level.toml --out build/signoff/$$level -j $(SIGNOFF_THREADS); then \
+			echo "PASS signoff run $$level" >> $$summary; \
+		else echo "FAIL signoff run $$level" >> $$summary; status=1; fi; \
+	done; \
+	for check in $(OWN_CHECKS); do \
+		if $(MAKE) --no-print-directory $$check; then echo "PASS $$check" >> $$summary; \
+		else echo "FAIL $$check" >> $$summary; status=1; fi; \
+	done; \
+	cat $$summary; exit $$status

@@ -217,7 +217,8 @@ belongs to the RTL freeze.
 A sizing ECO on the routed slice (slice-eco-1)
 ----------------------------------------------
 
-``flow/eco.tcl`` was tried on a copy of the routed slice, outside the flow's
+``flow/eco.tcl`` was tried on a copy of the routed slice (``make
+slice-eco-trial``), outside the flow's
 stages. The resizer could not be used on the routed database: its first pin
 swap crashed in the global router's bookkeeping when no global route was
 held, and with a global route it stopped on a net of three pins within half a
@@ -230,7 +231,12 @@ The script therefore sizes the cells of the failing paths itself, one at a
 time, keeping a larger drive only where it raises its endpoint's slack and
 leaves hold above its margin. Three passes sized 53 cells and took setup from
 -17.8 to -15.6 ps only: the count update is deep logic, not weak drivers. The
-ECO is not part of the slice's stages, and the slice stays as routed; the
+legalizer then moved neighbours, and the wires of 304 nets were taken off.
+The detailed route that followed (with fill removed and global routing run
+incrementally around the edits) did not behave as a repair of 304 nets: it
+reported 649,086 violations at 60% of its first pass, 25 minutes in, and was
+stopped. The ECO is therefore not part of the slice's stages, and the slice
+stays as routed; the
 count path needs either useful skew (a clock buffer ahead of the count
 registers, which the 37 ps of skew against them invites, if the paths they
 launch have the room) or an RTL change for the freeze (the next count
