@@ -88,3 +88,89 @@ The next step is to balance the gated branches against the free ones
 (the tree with the clock gates among the register sinks, or a trunk of
 our own), and to order the chains so that a chain does not step between
 the two kinds of branch. Neither was tried in this run.
+
+One tree with the clock gates among the registers (top-cts-3 to top-cts-5)
+------------------------------------------------------------------------
+
+The tree builder puts a clock gate, like a macro, on a macro tree of its
+own, and balances that tree apart from the registers; that is what clocked
+the gated registers 160 ps ahead of the free ones in top-cts-2. Three tree
+settings were built on one placement (the placement of top-place-6 with the
+slices' clock pins off the clock) and measured, as the mean arrival at SS of
+each register's clock pin:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree
+     - Free registers (3,213)
+     - Gated registers (8,542)
+   * - stock, with the slices' placed views on the tree
+     - 2,049 (the placed view's 2,476 fF clock pin)
+     - 2,049
+   * - ``-no_insertion_delay``
+     - 307 (291 to 320)
+     - 417 (368 to 536)
+   * - ``-no_insertion_delay -balance_levels``
+     - the same
+     - the same
+
+With ``-no_insertion_delay`` the gates stand on one tree with the registers,
+and a gated register is later than a free one by its gate and the gate's own
+subtree. Five large gates (the ingress beat gate with 636 registers and the
+four merge lines with 520 each) were 470 to 510 ps, the rest of the gated
+registers 360 to 400 ps.
+
+``clock_balance.tcl`` then works on that tree (top-cts-3):
+
+- each slice's clock pin goes up the tree from the leaf nearest to it, to the
+  ancestor net whose arrival is the target less the slice's own latency;
+- gates whose registers arrive more than 10 ps after the target move up the
+  tree by the excess;
+- every other group of clock pins more than 10 ps ahead of the target (a
+  gate's clock pin, or the free registers of one leaf net) gets BUFx2 buffers
+  ahead of it, as many as the gap holds at the delay one buffer gave, in
+  rounds until none is early.
+
+The target is the median register's arrival. A first version moved every
+gate up the tree instead; the added load slowed the upper branches, and free
+registers spread over 377 to 521 ps. Buffers added with ``insert_buffer``
+took half a second each, so the script builds them in the database (172 s for
+the whole balance).
+
+top-cts-4 was the first tree on the top built against the routed slice
+(top-place-9's database, run outside the stages with the repair left out).
+Balanced, the free registers stood at 378 to 413 ps and the gated ones at
+377 to 463 ps, but 7,276 endpoints then missed hold, by up to 177 ps, and
+hold repair stopped at the resizer's buffer limit::
+
+    [INFO RSZ-0032] Inserted 10643 hold buffers.
+    [ERROR RSZ-0060] Max buffer count reached.
+
+The worst were scan shift paths between live-line-table slots, with the
+capturing register clocked 230 ps after the launching one (592 against
+362 ps at SS). The register files had been hung on the
+tree after the balance, straight on the net that feeds the leaf nearest each
+clock pin. Two of them slowed that net's buffer to 104 ps and, through its
+slew, the leaf buffers below it to 134 and 172 ps. Each register-file clock pin
+now has a BUFx12 of its own, and the balance runs after them.
+
+top-cts-5 (the same placement, outside the stages) then balanced the
+registers to 379 to 462 ps again, with the slices' registers estimated at
+415 to 428 ps (their pins stand on tree nets, which come in steps of 35 to
+45 ps). Setup repair left 24 endpoints, and hold repair, with the top's margin
+lowered from 20 to 10 ps and the buffer limit raised to 40% of the cells,
+ended with every endpoint repaired but for the last few picoseconds::
+
+    [INFO RSZ-0046] Found 6942 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 12383 hold buffers.
+    worst slack max -34.56
+    worst slack min -3.30
+
+The setup miss is one path, from the ingress beat register (under the beat
+gate, whose leaf buffers reach 98 ps) through the update router's beat match
+to the ``tracker_update_ready`` output, against a 350 ps output budget. Of
+the endpoints under the margin in top-cts-4 before repair, 5,054 were scan
+shift paths (one register's QN straight to the next one's SI), 1,218 were
+inputs held from the mean clock arrival with a minimum delay of 0, and 842
+others.
