@@ -168,14 +168,58 @@ core.
    * - slice-route-3
      - ``snoop_slice``
      - 6b871fc
-     - global route (+3.0 ps, TNS 0 after placement; -0.7 ps after the clock tree); detailed route under way
-     - -10.0
-     - -38.0
-     - 20.0
+     - GDS and views (8 threads for the detailed route); whole sign-off run
+     - -17.8
+     - -61.2
+     - 16.1
      - 0
-     - not run
+     - 0 (router); sign-off drc passed
      - 13,998
      - :doc:`slice_route`
+   * - slice-eco-1
+     - ``snoop_slice``
+     - 6b871fc
+     - sizing ECO on a copy of slice-route-3; detailed route stopped
+     - -15.6 (before rerouting)
+     - not kept
+     - above 10
+     - not run
+     - 649,086 at 60% of the first pass
+     - 13,998
+     - :doc:`slice_route`
+   * - top-place-7
+     - ``bowerbird``
+     - 0e8cf25 (flow), 6b871fc (RTL)
+     - global placement diverged (GPL-0304) with blockages over the slice columns
+     - not reached
+     - not reached
+     - not reached
+     - not run
+     - not run
+     - 81,102
+     - :doc:`top_place_repair`
+   * - top-place-8
+     - ``bowerbird``
+     - 0e8cf25 (flow), 6b871fc (RTL)
+     - placement, cells clamped into the spine (placed slice's views)
+     - -0.8
+     - -0.8
+     - -12.2
+     - not run
+     - not run
+     - 81,102
+     - :doc:`top_place_repair`
+   * - top-cts-5
+     - ``bowerbird``
+     - 0e8cf25 (flow), 6b871fc (RTL)
+     - clock tree and repair, outside the stages (routed slice's views)
+     - -34.6
+     - -34.6
+     - -3.3
+     - not run
+     - not run
+     - 81,102
+     - :doc:`top_clock_tree`
    * - top-place-6
      - ``bowerbird``
      - 6b871fc

@@ -214,6 +214,17 @@ Writing each entry in a process of its own, as the fragment queue's other
 arrays are, is the RTL change planned for it; it rebuilds both levels, so it
 belongs to the RTL freeze.
 
+With the bench's reset edge and the pending list brought up to date, the
+whole run was repeated on the same database with ``--record`` (4 threads,
+42 minutes), which wrote the slice's figures to ``runs/signoff.csv``::
+
+    SIGNOFF OPEN snoop_slice (not signed off): 25 passed; open: rtl, slack;
+    not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+gatesim now passes 24 of 24 tests, drc 3 of 3 (the deck ran on 36 of the
+die's 144 windows), and the setup miss and the register names are the two
+open items.
+
 A sizing ECO on the routed slice (slice-eco-1)
 ----------------------------------------------
 

@@ -24,8 +24,14 @@ set_clock_latency -source 0 [all_clocks]
 
 # CLOCK LATENCY
 # The mean, least and greatest clock arrival at the slice's registers, from its clk pin, at this
-# corner. The top's clock tree hangs each slice that much ahead of its own registers.
-if {$stage >= 4} {
+# corner. The top's clock tree hangs each slice that much ahead of its own registers. A placed slice
+# has no tree yet, and its views count none.
+set latency_file $::env(SLICE_VIEWS)/snoop_slice_clock_$corner.txt
+if {$stage < 4} {
+  set file [open $latency_file w]
+  puts $file "mean 0.0 min 0.0 max 0.0 registers 0"
+  close $file
+} else {
   set arrivals {}
   foreach pin [all_registers -edge_triggered -clock_pins] {
     if {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} continue
@@ -34,7 +40,7 @@ if {$stage >= 4} {
   if {![llength $arrivals]} { error "no register clock pin found in the slice" }
   set total 0.0
   foreach value $arrivals { set total [expr {$total + $value}] }
-  set file [open $::env(SLICE_VIEWS)/snoop_slice_clock_$corner.txt w]
+  set file [open $latency_file w]
   puts $file [format "mean %.1f min %.1f max %.1f registers %d" [expr {$total / [llength $arrivals]}] \
     [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] [llength $arrivals]]
   close $file
