@@ -2,7 +2,8 @@ Runs
 ====
 
 One row for each run that decided something. Flow runs use 4 threads
-(slice-place-1 and slice-place-2 used 6). WNS and TNS are setup figures at SS
+(slice-place-1 and slice-place-2 used 6; the detailed route of slice-route-3
+and the top's runs from top-place-9 on used 8). WNS and TNS are setup figures at SS
 with 5% OCV and the 30 ps uncertainty, read from the flow's own reports at the
 stage reached (after the stage's repair); hold is at SS and FF, with ideal
 clocks before the clock tree. Overflow is from a global route. Area is the
@@ -220,6 +221,28 @@ core.
      - not run
      - 81,102
      - :doc:`top_clock_tree`
+   * - top-place-9
+     - ``bowerbird``
+     - 0e8cf25 (flow), 6b871fc (RTL)
+     - placement on the routed slice's views
+     - +5.6
+     - 0
+     - -159.7 (ideal clocks)
+     - not run
+     - not run
+     - 81,102
+     - :doc:`top_place_repair`
+   * - top-grt-3
+     - ``bowerbird``
+     - 0e8cf25 (flow), 6b871fc (RTL)
+     - clock tree in the stages (as top-cts-5); global route stopped in round 27, not converging
+     - -34.6 (after the tree)
+     - -34.6
+     - -3.3
+     - 2,063 gcells over capacity at round 25
+     - not run
+     - 81,102
+     - :doc:`top_global_route`
    * - top-place-6
      - ``bowerbird``
      - 6b871fc

@@ -134,3 +134,36 @@ DRT-0418 or DRT-0073, but the session reached its 15 minute limit before the
 step ended, so the fix is not yet proven.
 The flow's global route of such a placement has not run yet, because
 placement then failed (:doc:`top_place_repair`, top-place-4).
+
+The top on the routed slice (top-grt-3)
+---------------------------------------
+
+The clocked top of top-place-9 and its tree (the same as top-cts-5, 12,383
+hold buffers and 1,130 clock-balance buffers) went on to the flow's global
+route (``make top-final TOP_CORES=8``). Pin access on the new M4 grid
+passed every slice pin without DRT-0073, but took about 13 minutes. Global routing
+then did not converge. The congestion reports that the router writes every
+fifth round list the gcells still over capacity::
+
+    round                       5      10      15      20      25
+    gcells over capacity    1,209     834   1,355   1,358   2,063
+
+After 25 rounds, 1,892 of the 2,063 were vertical and 1,798 lay over the west
+slices (x < 120 um), two thirds of those at 80 to 160 um up, around the west
+channel;
+the total overflow was 2,392 tracks. The nets named in them are the west
+edge's ``snoop_rsp_data`` (2,124 mentions), ``pass_in`` (839) and
+``pass_middle`` (298). Each round took longer (3.5 minutes by round 25), and
+the run was stopped in round 27, 57 minutes into the stage, as not
+converging; no detailed route was started.
+
+Where the ``snoop_rsp_data`` wires meet the spine, their input buffers stand
+within 0.6 um of their pin's height for half of the 512 bits, within 6.1 um
+for nine in ten, and up to 127.6 um away for the rest. Over a slice only M7
+runs vertically for the top (M6 is horizontal, M5 and below belong to the
+slice), so the far ones climb the slice on M7. top-grt-2, on the older RTL
+and tree (4,892 hold buffers), had converged after 15 rounds with no overflow
+on the same pin plan. What changed between the two, and which of the far
+input buffers cause the vertical demand, is the next thing to measure (the
+layer use of a finished route, and the buffers' positions against their pins)
+before the next routing run.

@@ -17,44 +17,58 @@ pass-through of the I/O stack's inbound channel.
 The picture is the placed top (run top-place-6): the four slices stand in
 the corners, the east pair mirrored so that every slice's pins face the
 90 um spine, and the nine write-buffer register files stand in two columns at
-mid-height of the spine. The placed slice is in `runs/snoop_slice_place.png`
-(run slice-route-3, placement stage).
+mid-height of the spine. The routed slice is in `runs/snoop_slice_route.png`
+(run slice-route-3) and the placed slice in `runs/snoop_slice_place.png`.
 
 ## Status
 
-The design is **not signed off**. The RTL, its testbench and models,
-constraints by mode and both levels' flows through placement are complete,
-and both levels are placed on their designed floorplans with setup at SS
-inside the aim of 5% of the period. The slice's flow goes on through the
-clock tree and global route; its detailed route has not finished yet. The
-top's clock tree leaves hold misses, and routing, GDS and the whole sign-off
-run are not done at either level. Every known miss stands in
-`signoff/pending` with its figure.
+The design is **not signed off**. The slice is routed to GDS (run
+slice-route-3) and its whole sign-off run passes every check but setup
+(-17.8 ps at SS on 16 endpoints of the input queue's count update) and the
+RTL register correspondence of one array (a naming effect of synthesis;
+`equiv` passes); both stand in `signoff/pending`. The top is placed and
+clocked on the routed slice's views (setup -34.6 ps on one output path, hold
+-3.3 ps after 12,383 hold buffers), but its global route did not converge
+(vertical overflow over the west slices, `runs/top_global_route.rst`), so the
+top has no routed database, GDS or whole sign-off run yet. RTL freeze is not
+declared: the routed runs call for two more RTL changes, recorded in the
+specification's slice outline section and in `runs/slice_route.rst`.
+
+Open, besides the misses in `signoff/pending`:
+
+- the top's global route (top-grt-3) and everything after it: detailed
+  route, GDS, the top's whole sign-off run, and flat timing and port budgets
+  on extracted parasitics (they ran on the clocked databases of both levels);
+- the slice's setup miss, for which a sizing ECO gained only 2 ps and whose
+  detailed route did not converge (`make slice-eco-trial`, not in the
+  stages);
+- the two RTL changes above, then RTL freeze and the die-area goal;
+- R20 (a second eviction overtaking a parked noncoherent fragment) is covered
+  by the pipeline model only, with no bench case;
+- the scan swap and stitch scripts are near copies between the two levels,
+  and each level has its own stamp script.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Fragment throughput (workload run) | at least 1,000 per 1,000 cycles | 999 (seeds 1 to 40: mean 999.0), with at most 64 snoops awaiting answers | bench workload |
 | BIST over all 41 macros | at most 4,000 cycles, pass/fail per macro | 2,565 cycles, all pass | bench bist, commit 6b871fc |
 | No-snoop latency | at most 7 cycles | 6 cycles at every slice | `make latency`, commit 59dcbd1 |
-| Setup at SS, 5% OCV, 30 ps uncertainty, slice | 0 ps | +3.0 ps after placement, -0.7 ps after the clock tree, -10.0 ps at global route | slice-route-3 |
-| Setup at SS, 5% OCV, 30 ps uncertainty, top | 0 ps | +6.4 ps after placement (TNS 0) | top-place-6 |
-| Hold at SS and FF | 0 ps | slice +19.9 ps after the clock tree; top -96.9 ps after the clock tree | slice-route-3, top-cts-2 |
-| Slice utilization, routed | 54% | 54.3% at global route (routed slice not reached) | slice-grt-1 |
-| SLVT share | at most 25% of cells | 0% (LVT only) at both levels | `make slvt-share` on the placed databases |
-| Scan chains | at most 360 flops, none crossing a partition | slice 16 chains of at most 305; top 36 of 326 or 327 and one `apb_clk` chain of 10; every chain flushed | `make scan-shift` on the placed databases |
+| Setup at SS, 5% OCV, 30 ps uncertainty, slice | 0 ps | -17.8 ps routed (16 endpoints; sign-off's figure equals the flow's) | slice-route-3, sign-off run |
+| Setup at SS, 5% OCV, 30 ps uncertainty, top | 0 ps | +5.6 ps after placement; -34.6 ps after the clock tree (one output path) | top-place-9, top-cts-5 |
+| Hold at SS and FF | 0 ps | slice +16.1 ps routed; top -3.3 ps after the clock tree (12,383 hold buffers) | slice-route-3, top-cts-5 |
+| Slice utilization, routed | 54% | 53.24% (7,452 um2 on a 13,998 um2 core) | `make slice-utilization`, slice-route-3 |
+| SLVT share | at most 25% of cells | 0% (LVT only) at both levels | `make slvt-share`: routed slice, clocked top |
+| Scan chains | at most 360 flops, none crossing a partition | slice 16 chains of at most 305; top 36 of 326 or 327 and one `apb_clk` chain of 10; every chain flushed | `make scan-shift`: routed slice, clocked top |
 | Functional macro paths in `func` | at least 60 ps of setup slack | slice 161 ps, top 264 ps (placement estimates, ideal clocks) | `make macro-margin` on the placed databases |
 | Control outputs after reset | never unknown | none unknown, each reset alone | `make reset-xcheck` |
-| Static IR drop | 1.0% in the slice, 2.0% in the top | not run | open |
+| Static IR drop | 1.0% in the slice, 2.0% in the top | slice: sign-off `ir` passes; top not run | slice-route-3 sign-off run |
 | Mutants caught | 26 of 30, and 14 of 20 in control logic | slice 28 and 20; top 28 and 20 | CI function checks |
 | Coverage | 90% of lines and branches | top 99.8% and 99.3%; slice 99.5% and 98.7% | `signoff run --only coverage`, commit 59dcbd1 |
-| Top spine wire cut | no global-route overflow | 0 overflows; 2,213 nets on 2,976 free M5 and M7 tracks at the worst cut | top-grt-2 |
-| Slice size | 23,000 cells planned | 28,388 cells at synthesis | slice-route-3 |
+| Top spine wire cut | no global-route overflow | 0 overflows on the older clocked top; see `runs/top_global_route.rst` for the current run | top-grt-2 |
+| Slice size | 23,000 cells planned | 28,380 cells at synthesis | slice-route-3 |
 | Top size | 18,000 cells planned | 38,644 cells at synthesis | top-place-6 |
 
-Run records are in `runs/` (`runs/runs.rst` is the table). Flat timing across
-both levels (`make flat-timing`) and the slice port budgets against the top
-(`make port-budgets`) run on the placed databases for now, where fast-corner
-hold fails before the clock tree as expected; they are not sign-off figures.
+Run records are in `runs/` (`runs/runs.rst` is the table).
 
 ## Tools
 
@@ -72,7 +86,11 @@ protocol models.
 | `make bench` | `signoff run --only lock,design,bench` at both levels |
 | `make slice-place`, `make slice-abstract` | the slice through placement, and through routing to its LEF and per-corner Liberty |
 | `make slice-placed-views` | the placed slice's LEF and Liberty, for the top's early stages |
-| `make top-place TOP_SLICE_DIR=build/snoop_slice/placed_views` | the top through placement |
+| `make top-place TOP_SLICE_DIR=build/snoop_slice/placed_views` | the top through placement on the placed slice's views |
+| `make top-final` | the top on the routed slice's views, through the clock tree, routing and GDS |
+| `make signoff` | both levels to GDS, the whole sign-off run of each, and every own check with its failing case (`build/signoff/summary.txt`) |
+| `make slice-utilization`, `make slice-lef-check` | utilization of the routed slice against 54%, and the slice's LEF |
+| `make slice-eco-trial` | the ECO script on a copy of the routed slice (a trial, not part of the stages) |
 | `make reset-xcheck`, `make latency` | the four-state reset check and the no-snoop latency script |
 | `make scan-shift`, `make slvt-share`, `make macro-margin`, `make ownership-map` | scan flush through every chain, SLVT share, macro margin, and the BIST and chain ownership map |
 | `make flat-timing`, `make port-budgets` | flat timing across both levels in all modes and corners, and the slice port budgets against the top |
