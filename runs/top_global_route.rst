@@ -163,7 +163,26 @@ for nine in ten, and up to 127.6 um away for the rest. Over a slice only M7
 runs vertically for the top (M6 is horizontal, M5 and below belong to the
 slice), so the far ones climb the slice on M7. top-grt-2, on the older RTL
 and tree (4,892 hold buffers), had converged after 15 rounds with no overflow
-on the same pin plan. What changed between the two, and which of the far
-input buffers cause the vertical demand, is the next thing to measure (the
-layer use of a finished route, and the buffers' positions against their pins)
-before the next routing run.
+on the same pin plan. Only 24 west-edge pins have a load more than
+10 um above or below them, so these few far ones do not explain the demand.
+
+To read the layers, the same clocked database was routed globally once more,
+outside the stages, with ten rounds and ``-allow_congestion`` (8 threads)::
+
+    Layer   Resource    Demand   Usage   Max H / Max V / Total Overflow
+    M2        596072    173729  29.15%       2 /  0 /   32
+    M3        825023    454831  55.13%       0 /  3 /   90
+    M4        625445    201387  32.20%       3 /  0 /   40
+    M5        630848    339969  53.89%       0 /  4 /   91
+    M6        965449    236129  24.46%       2 /  0 /   56
+    M7       1531945    205043  13.38%       0 /  6 / 1399
+    Total    5174782   1611088  31.13%       7 / 13 / 1708
+
+M7 holds 1,399 of the 1,708 overflows at 13% use overall: it is full only
+where the vertical demand over the west slices falls on it, since it is the
+only vertical layer the top has there. The top's grid is the same over both
+slice columns (22 M7 straps, 968 M6-M7 and 506 M7-M8 via arrays in each), so
+the grid does not make the west worse than the east. What changed since
+top-grt-2, which signals climb the west slices, and whether the channel
+between the west slices (no obstruction, all layers) is where they meet, are
+the next things to measure before the next routing run.

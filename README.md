@@ -39,6 +39,8 @@ Open, besides the misses in `signoff/pending`:
 - the top's global route (top-grt-3) and everything after it: detailed
   route, GDS, the top's whole sign-off run, and flat timing and port budgets
   on extracted parasitics (they ran on the clocked databases of both levels);
+- the 60 ps macro margin on the routed slice: the chip-enable inputs of ways
+  3, 6 and 7 have 54.1, 31.0 and 34.6 ps (`make macro-margin`);
 - the slice's setup miss, for which a sizing ECO gained only 2 ps and whose
   detailed route did not converge (`make slice-eco-trial`, not in the
   stages);
@@ -59,7 +61,9 @@ Open, besides the misses in `signoff/pending`:
 | Slice utilization, routed | 54% | 53.24% (7,452 um2 on a 13,998 um2 core) | `make slice-utilization`, slice-route-3 |
 | SLVT share | at most 25% of cells | 0% (LVT only) at both levels | `make slvt-share`: routed slice, clocked top |
 | Scan chains | at most 360 flops, none crossing a partition | slice 16 chains of at most 305; top 36 of 326 or 327 and one `apb_clk` chain of 10; every chain flushed | `make scan-shift`: routed slice, clocked top |
-| Functional macro paths in `func` | at least 60 ps of setup slack | slice 161 ps, top 264 ps (placement estimates, ideal clocks) | `make macro-margin` on the placed databases |
+| Functional macro paths in `func` | at least 60 ps of setup slack | slice 31.0 ps routed (`ce_in` of ways 3, 6 and 7 under 60 ps); top 62.2 ps (clocked, placement estimates) | `make macro-margin`: routed slice, top-cts-5 |
+| Flat timing across both levels | 0 ps in every mode and corner | func and bist at SS: setup -34.2 ps (9 endpoints); hold -0.5 ps at SS and -3.3 ps at FF; shift setup met (placement estimates on both clocked databases, not sign-off figures) | `make flat-timing FLAT_STAGE=4_cts` |
+| Slice port budgets against the top | within the slice's budgets, and the slice's side within 10 ps of the slice alone | 3 misses (`response_valid` 20.9 ps against a 25 ps minimum, in each mode) and 87 pins whose slice side differs by more than 10 ps (the clocked slice's placement estimates against its routed views) | `make port-budgets FLAT_STAGE=4_cts` |
 | Control outputs after reset | never unknown | none unknown, each reset alone | `make reset-xcheck` |
 | Static IR drop | 1.0% in the slice, 2.0% in the top | slice: sign-off `ir` passes; top not run | slice-route-3 sign-off run |
 | Mutants caught | 26 of 30, and 14 of 20 in control logic | slice 28 and 20; top 28 and 20 | CI function checks |
