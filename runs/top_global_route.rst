@@ -182,7 +182,25 @@ M7 holds 1,399 of the 1,708 overflows at 13% use overall: it is full only
 where the vertical demand over the west slices falls on it, since it is the
 only vertical layer the top has there. The top's grid is the same over both
 slice columns (22 M7 straps, 968 M6-M7 and 506 M7-M8 via arrays in each), so
-the grid does not make the west worse than the east. What changed since
-top-grt-2, which signals climb the west slices, and whether the channel
-between the west slices (no obstruction, all layers) is where they meet, are
-the next things to measure before the next routing run.
+the grid does not make the west worse than the east. The guides of that route say which nets use M7 over the west slices:
+``snoop_rsp_data`` has 6.2 mm of the 7.1 mm there (975 guide boxes), then
+``snoop_data`` (0.47 mm) and ``snoop_rsp_header`` (0.18 mm). Of the
+``snoop_rsp_data`` length, 4.3 mm lies within 10 um of the west edge, where the
+pins are, and 0.76 mm within 10 um of the spine: the nets climb to M7 right at
+their pins, not on the way across. Two of the guides show why::
+
+    snoop_rsp_data[0]    pin y = 83.8 um: down M5 in the 1.08 um margin strip to
+                         76.4, across on M6, down to its input buffer at 73.0
+    snoop_rsp_data[300]  pin y = 162.2 um: steps down from 156 to 146 in
+                         M6/M7 stairs over the slice's first 12 um
+
+A wire whose buffer stands even one gcell (0.57 um) above or below its pin has
+to climb somewhere, and over a slice only the margin strip's M5 and then M7
+are there for it. The input buffers stand in the spine's edge column, where
+the placer's cells from over the slice columns are moved at their own height
+(``spine_clamp.tcl``) and the legalizer then spreads them up and down by up to
+9.8 um; the pins stand every 0.256 um, denser than the 0.27 um rows. Holding
+each west input's buffer or register at its pin's height, or giving the
+west pins the rows' pitch, is the next step; whether top-grt-2's placement
+(legalized without the clamp) kept the buffers closer is not known, since its
+database was not kept.
