@@ -199,7 +199,8 @@ to climb somewhere, and over a slice only the margin strip's M5 and then M7
 are there for it. The input buffers stand in the spine's edge column, where
 the placer's cells from over the slice columns are moved at their own height
 (``spine_clamp.tcl``) and the legalizer then spreads them up and down by up to
-9.8 um; the pins stand every 0.256 um, denser than the 0.27 um rows. Holding
+9.8 um; the pins stand every 0.192 um (every third M6 track), denser than the
+0.27 um rows. Holding
 each west input's buffer or register at its pin's height, or giving the
 west pins the rows' pitch, is the next step; whether top-grt-2's placement
 (legalized without the clamp) kept the buffers closer is not known, since its
