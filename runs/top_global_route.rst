@@ -187,7 +187,7 @@ the grid does not make the west worse than the east. The guides of that route sa
 ``snoop_data`` (0.47 mm) and ``snoop_rsp_header`` (0.18 mm). Of the
 ``snoop_rsp_data`` length, 4.3 mm lies within 10 um of the west edge, where the
 pins are, and 0.76 mm within 10 um of the spine: the nets climb to M7 right at
-their pins, not on the way across. Two of the guides show why::
+their pins, not on the way across. Two of the guides suggested a reason::
 
     snoop_rsp_data[0]    pin y = 83.8 um: down M5 in the 1.08 um margin strip to
                          76.4, across on M6, down to its input buffer at 73.0
@@ -196,12 +196,31 @@ their pins, not on the way across. Two of the guides show why::
 
 A wire whose buffer stands even one gcell (0.57 um) above or below its pin has
 to climb somewhere, and over a slice only the margin strip's M5 and then M7
-are there for it. The input buffers stand in the spine's edge column, where
+are there for it. The input buffers stood in the spine's edge column, where
 the placer's cells from over the slice columns are moved at their own height
 (``spine_clamp.tcl``) and the legalizer then spreads them up and down by up to
 9.8 um; the pins stand every 0.192 um (every third M6 track), denser than the
-0.27 um rows. Holding
-each west input's buffer or register at its pin's height, or giving the
-west pins the rows' pitch, is the next step; whether top-grt-2's placement
-(legalized without the clamp) kept the buffers closer is not known, since its
-database was not kept.
+0.27 um rows. Whether
+top-grt-2's placement (legalized without the clamp) kept the buffers closer
+is not known, since its database was not kept.
+
+top-grt-4 (trial, outside the stages) tested that explanation: from the
+resized placement of top-place-9, every cell on a west or east port net was
+set at its pin's height on the spine's edge before legalization, and the
+tree and global route were built again (8 threads). The ``snoop_rsp_data``
+input buffers then stood within 0.14 um of their pins' heights on the median
+and 1.5 um at most (0.6 and 127.6 um before), and the tree came out the same
+(setup -34.7 ps, hold -3.3 ps). The global route did not improve much::
+
+    round                           5       10
+    gcells over capacity, before  1,209     834
+    gcells over capacity, trial   1,601     796
+    overflow, before              1,436   1,556
+    overflow, trial               1,826   1,497
+
+and ``snoop_rsp_data`` still led the vertical congestion, with the most
+crowded gcells again in the first 10 um from the west edge. So the buffers'
+heights are not the cause. What is left to look at is how the router gets
+from each west pin (0.24 um of M6 on the die's edge, in the 1.08 um strip
+outside the slices) onto its M6 track across the slice, which these guides
+do by way of M5 in that strip and M7 above the slice.
