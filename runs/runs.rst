@@ -243,6 +243,17 @@ core.
      - not run
      - 81,102
      - :doc:`top_global_route`
+   * - top-grt-4
+     - ``bowerbird``
+     - b413080 (trial script), 6b871fc (RTL)
+     - trial outside the stages: port cells at their pins' heights, clock tree, global route
+     - -34.7 (after the tree)
+     - -34.7
+     - -3.3
+     - 796 gcells over capacity at round 10 (834 in top-grt-3)
+     - not run
+     - 81,102
+     - :doc:`top_global_route`
    * - top-place-6
      - ``bowerbird``
      - 6b871fc

@@ -204,7 +204,8 @@ the placer's cells from over the slice columns are moved at their own height
 top-grt-2's placement (legalized without the clamp) kept the buffers closer
 is not known, since its database was not kept.
 
-top-grt-4 (trial, outside the stages) tested that explanation: from the
+top-grt-4 (trial, outside the stages, ``flow/bowerbird/trial_port_heights.tcl``)
+tested that explanation: from the
 resized placement of top-place-9, every cell on a west or east port net was
 set at its pin's height on the spine's edge before legalization, and the
 tree and global route were built again (8 threads). The ``snoop_rsp_data``
