@@ -245,7 +245,7 @@ core.
      - :doc:`top_global_route`
    * - top-grt-4
      - ``bowerbird``
-     - b413080 (trial script), 6b871fc (RTL)
+     - 36924a5 (trial script), 6b871fc (RTL)
      - trial outside the stages: port cells at their pins' heights, clock tree, global route
      - -34.7 (after the tree)
      - -34.7

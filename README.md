@@ -36,7 +36,9 @@ specification's slice outline section and in `runs/slice_route.rst`.
 
 Open, besides the misses in `signoff/pending`:
 
-- the top's global route (top-grt-3) and everything after it: detailed
+- the top's global route (top-grt-3; overflow on M7 over the west slices from
+  the west-edge nets, not cured by holding their buffers at the pins' heights
+  in trial top-grt-4) and everything after it: detailed
   route, GDS, the top's whole sign-off run, and flat timing and port budgets
   on extracted parasitics (they ran on the clocked databases of both levels);
 - the 60 ps macro margin on the routed slice: the chip-enable inputs of ways
