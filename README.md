@@ -50,7 +50,9 @@ Open, besides the misses in `signoff/pending`:
 - R20 (a second eviction overtaking a parked noncoherent fragment) is covered
   by the pipeline model only, with no bench case;
 - the scan swap and stitch scripts are near copies between the two levels,
-  and each level has its own stamp script.
+  each level has its own stamp script, and the top's register-file clock
+  buffers repeat the slice's macro clock buffers in shape (the two
+  `post_cts.tcl` hooks).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
