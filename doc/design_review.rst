@@ -137,7 +137,10 @@ not, since the slice has not finished its detailed route.
      - The spine is sized from its worst cut, about 90 um (3,281 M5 and M7
        tracks). The pass-through and long north-south buses may run on M7
        over the slices, and the response unit sits beside the write buffer.
-     - flow run top global route with no overflow (not run yet)
+     - flow run top global route with no overflow: top-grt-2 (older RTL,
+       4,892 hold buffers) converged with none; top-grt-3 on the current RTL
+       and the routed slice did not converge (M7 over the west slices), and
+       trial top-grt-4 did not either; open (runs: top global route)
    * - R11
      - The slice outline was sized from synthesized area (6,700 um2 at 54%,
        12,400 um2). Scan flops, hold buffers at the macro inputs and the
@@ -147,7 +150,8 @@ not, since the slice has not finished its detailed route.
        area after the tree. At depth 24 the slice's 7,212 um2 placed plus
        about 340 um2 for the tree, hold buffers and repair give a core of
        13,998 um2 (die 118.8 x 118.8 um), which placement fills to 51.6%.
-     - flow run utilization on the routed slice (not run yet)
+     - flow run utilization on the routed slice: 53.24% on slice-route-3,
+       within 54% +- 2 (``make slice-utilization``; its bad case fails)
    * - R12
      - Socket 1 holds X shared and asks for ownership, so its fill is
        outstanding. A coherent write to X hits and snoops socket 1, which

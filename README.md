@@ -72,7 +72,7 @@ Open, besides the misses in `signoff/pending`:
 | Static IR drop | 1.0% in the slice, 2.0% in the top | slice: sign-off `ir` passes; top not run | slice-route-3 sign-off run |
 | Mutants caught | 26 of 30, and 14 of 20 in control logic | slice 28 and 20; top 28 and 20 | CI function checks |
 | Coverage | 90% of lines and branches | top 99.8% and 99.3%; slice 99.5% and 98.7% | `signoff run --only coverage`, commit 59dcbd1 |
-| Top spine wire cut | no global-route overflow | 0 overflows on the older clocked top; see `runs/top_global_route.rst` for the current run | top-grt-2 |
+| Top spine wire cut | no global-route overflow | 0 overflows on the older clocked top (top-grt-2); the current top's global route did not converge (2,063 gcells over capacity at round 25, over the west slices, not in the spine) | top-grt-2, top-grt-3 |
 | Slice size | 23,000 cells planned | 28,380 cells at synthesis | slice-route-3 |
 | Top size | 18,000 cells planned | 38,644 cells at synthesis | top-place-6 |
 
