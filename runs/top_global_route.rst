@@ -213,15 +213,15 @@ input buffers then stood within 0.14 um of their pins' heights on the median
 and 1.5 um at most (0.6 and 127.6 um before), and the tree came out the same
 (setup -34.7 ps, hold -3.3 ps). The global route did not improve much::
 
-    round                           5       10      15
-    gcells over capacity, before  1,209     834   1,355
-    gcells over capacity, trial   1,601     796   1,336
-    overflow, before              1,436   1,556   2,294
-    overflow, trial               1,826   1,497   2,200
+    round                           5       10      15      20
+    gcells over capacity, before  1,209     834   1,355   1,358
+    gcells over capacity, trial   1,601     796   1,336   1,343
+    overflow, before              1,436   1,556   2,294   2,463
+    overflow, trial               1,826   1,497   2,200   2,497
 
 and ``snoop_rsp_data`` still led the vertical congestion, with the most
 crowded gcells again in the first 10 um from the west edge. The trial was
-stopped in round 19 as not converging either. So the buffers'
+stopped in round 20 as not converging either. So the buffers'
 heights are not the cause. What is left to look at is how the router gets
 from each west pin (0.24 um of M6 on the die's edge, in the 1.08 um strip
 outside the slices) onto its M6 track across the slice, which these guides
