@@ -226,3 +226,16 @@ heights are not the cause. What is left to look at is how the router gets
 from each west pin (0.24 um of M6 on the die's edge, in the 1.08 um strip
 outside the slices) onto its M6 track across the slice, which these guides
 do by way of M5 in that strip and M7 above the slice.
+
+Reading of the two runs (not yet tested): a west net runs from a pin in one
+0.57 um gcell row to a buffer in the spine's edge column whose 0.27 um cell
+row seldom falls in the same gcell row, so nearly every one of the ~900 west
+nets needs one vertical step. Over a slice the top has only M7 for it (and M5
+in the 1.08 um strip at the die's edge), and in the spine's first columns M3
+and M5 carry the spine's own vertical demand, which the 12,383 hold buffers
+and 1,130 clock-balance buffers of this tree raised against top-grt-2's 4,892.
+Three ways to test it: give M7 over the slices its full capacity in the
+global router's layer adjustment (fastroute.tcl keeps 10% of it back), take
+the vertical steps in the margin strip by widening it, or cut the spine's
+buffers (the scan shift paths are 5,054 of the endpoints that hold repair
+served in top-cts-4).
