@@ -229,8 +229,8 @@ do by way of M5 in that strip and M7 above the slice.
 
 Reading of the two runs (not yet tested): a west net runs from a pin in one
 0.57 um gcell row to a buffer in the spine's edge column whose 0.27 um cell
-row seldom falls in the same gcell row, so most of the 708 west-edge
-nets needs one vertical step. Over a slice the top has only M7 for it (and M5
+row need not fall in the same gcell row, and where it does not, the net needs
+one vertical step (the west edge has 708 pins). Over a slice the top has only M7 for it (and M5
 in the 1.08 um strip at the die's edge), and in the spine's first columns M3
 and M5 carry the spine's own vertical demand, which the 12,383 hold buffers
 and 1,130 clock-balance buffers of this tree raised against top-grt-2's 4,892.
