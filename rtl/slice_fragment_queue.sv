@@ -47,7 +47,10 @@ module slice_fragment_queue
   logic [LINE_BITS-1:0] entry_line [DEPTH];
   logic [6:0]           entry_slot [DEPTH];
   logic [SOCKETS-1:0]   entry_waiting [DEPTH];   // targets not yet answered
-  logic [EVICTIONS-1:0] entry_evictions [DEPTH]; // evictions of the line still ahead
+  // evictions of the line still ahead; packed, so that synthesis keeps one
+  // register for each entry and bit instead of mapping a memory, whose
+  // register names depend on which bits it finds constant
+  logic [DEPTH-1:0][EVICTIONS-1:0] entry_evictions;
   logic                 entry_dirty [DEPTH];
 
   logic [SOCKETS-1:0]   response_bit;

@@ -47,8 +47,10 @@ module slice_input_queue
   logic [2:0] fragment_pointer;
   logic [2:0] read_pointer;
   logic [3:0] count;
+  logic [3:0] count_arrived;
   logic [3:0] count_next;
   logic [2:0] update_count;
+  logic [2:0] update_count_arrived;
   logic [2:0] update_count_next;
   logic [2:0] credits_owed;
   logic       empty;
@@ -79,8 +81,13 @@ module slice_input_queue
 
   // POINTERS
   assign empty = count == 4'd0;
-  assign count_next = count + {3'b000, update_valid} + {3'b000, frag_valid} - {3'b000, issue};
-  assign update_count_next = update_count + {2'b00, update_valid} - {2'b00, issue & head_update};
+  // The issue decision settles last in the cycle, after the head and the
+  // lookup's hazard checks, so the counts add the arrivals first and the issue
+  // only selects between the sum and the sum less one.
+  assign count_arrived = count + {3'b000, update_valid} + {3'b000, frag_valid};
+  assign count_next = issue ? count_arrived - 4'd1 : count_arrived;
+  assign update_count_arrived = update_count + {2'b00, update_valid};
+  assign update_count_next = (issue & head_update) ? update_count_arrived - 3'd1 : update_count_arrived;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -97,13 +97,11 @@ module slice_lookup
 
   // ISSUE
   logic [7:0]                      head_set;
-  logic       head_lookup;
   logic       set_conflict;
   logic       fragment_room;
   logic       head_reserve;
 
   assign head_set = {head_line[9:4], head_line[1:0]};
-  assign head_lookup = head_update | head_coherent;
   assign head_reserve = head_coherent | (~head_update & (head_evictions != '0));
 
   // The head waits while a lookup of its set is in the read or compare
@@ -129,15 +127,17 @@ module slice_lookup
 
   // WAY MACROS
   // The macros read the head's set before the hazard checks settle, which
-  // keeps the line compares off the macro input paths. A read that does not
-  // issue is dropped.
+  // keeps the line compares off the macro input paths, and they read for any
+  // head, which keeps the head's kind (read from the input queue's entries)
+  // off the chip enables. A read that does not issue, or that belongs to a
+  // noncoherent fragment, is dropped.
   logic [WAYS-1:0] func_enable;
   logic [7:0]      func_address;
 
   assign func_address = action_write ? action_set : head_set;
 
   for (genvar way = 0; way < WAYS; way++) begin : g_way
-    assign func_enable[way] = action_write ? action_way[way] : (head_valid & head_lookup);
+    assign func_enable[way] = action_write ? action_way[way] : head_valid;
 
     filter_way_ram u_ram (
       .clk          (clk),
