@@ -245,8 +245,10 @@ not, since the slice has not finished its detailed route.
        rule)
      - An eviction waits for the older evictions of its line, and no
        eviction is granted in a cycle in which a fragment is finished.
-     - pipeline model, seven-input run and its expected counterexample
-       without the rule
+     - bench run ``evictions``, a noncoherent write parked behind an
+       eviction, then a second and dirty eviction of the line whose
+       writeback must follow the write; pipeline model, seven-input run and
+       its expected counterexample without the rule
 
 One minor finding was fixed as well. The top's 2.0% share of the IR budget
 could not be judged without a bump plan, so the plan now places bumps on M9,

@@ -1523,6 +1523,97 @@ module bowerbird_tb;
     return snoop.eviction && snoop.answered == snoop.targets;
   endfunction
 
+  // A socket that neither holds the line nor has a fill of it on the way
+  function automatic int socket_without(line_t line);
+    presence_t holders;
+    holders = peers.holders(line);
+    for (int s = 0; s < SOCKETS; s++)
+      if (!holders[s])
+        return s;
+    return 0;
+  endfunction
+
+  // A noncoherent write parked behind an eviction leaves its line's entry in
+  // place, so a later fill evicts the line a second time. West credits are
+  // withheld, so the first back-invalidate stays in the block while an owned
+  // fill of the line passes it. The second eviction is then dirty and its
+  // writeback shows at the south port. The first eviction's socket answers
+  // late, so the second eviction and the parked write finish together.
+  task automatic evict_behind_parked_write(int west_credits);
+    localparam int SLICE = 3;
+    localparam int SET = 97;
+    line_t line;
+    line_t touched;
+    int first_way;
+    int first_socket;
+    int dropped_way;
+    int owner;
+    update_intent owned;
+    snoop_record first_snoop;
+    snoop_record second_snoop;
+    write_record first;
+    write_record second;
+
+    // Full set, and the line that the next allocation evicts
+    fill_set(SLICE, SET, "fills of the set evicted twice");
+    line = victim_of(SLICE, SET);
+    first_way = board.filter.victim_way(SLICE, SET);
+    first_socket = first_way;            // fill_set gives way w to socket w
+    dropped_way = (first_way + 1) % WAYS;
+    owner = (first_socket + 3) % SOCKETS;
+
+    // First eviction, held in the block
+    apply_update(fresh_line(SLICE, SET), owner, UPDATE_SHARED_FILL, "allocation that evicts the line");
+
+    // A clean drop frees the next way, and an owned fill of the line takes it without a victim
+    apply_update(line_of(SLICE, SET, board.filter.entries[SLICE][SET][dropped_way].tag), dropped_way,
+                 UPDATE_CLEAN_DROP, "clean drop in the set evicted twice");
+    owned = tracker.add(line, owner, UPDATE_OWNED_FILL);
+    owned.directed_modify = 1;
+    owned.modify_data = random.data();
+    owned.modify_mask = '1;
+    wait_taken(owned, 400, "owned fill past the first eviction");
+    wait_cycles(60);
+
+    // Touches until the line is the next victim
+    for (int k = 0; k < 2 * WAYS && victim_of(SLICE, SET) != line; k++) begin
+      touched = victim_of(SLICE, SET);
+      apply_update(touched, socket_without(touched), UPDATE_SHARED_FILL, "touch of the set evicted twice");
+    end
+    if (victim_of(SLICE, SET) != line)
+      report_error($sformatf("line %h did not become the victim of its set again", line));
+    if (!peers.owns_dirty(line, owner))
+      report_error($sformatf("socket %0d did not modify line %h after its owned fill", owner, line));
+
+    // Noncoherent write, parked behind the first eviction
+    void'(requester.add(address_of(line), 64, 0));
+    wait_beats(requester.beats_planned, 200);
+    wait_cycles(30);
+    expect_writes(line, 0, "noncoherent write behind an eviction without west credits");
+
+    // Second eviction, then the credits
+    apply_update(fresh_line(SLICE, SET), owner, UPDATE_SHARED_FILL, "allocation that evicts the line again");
+    peers.socket_latency[first_socket] = 200;
+    peers.credit_total = west_credits;
+    peers.credits_to_grant = west_credits;
+    drain(3000);
+    peers.socket_latency.delete();
+
+    // The parked write reaches memory ahead of the second eviction's writeback
+    first_snoop = snoop_since(line, first_socket, 0);
+    second_snoop = snoop_since(line, owner, 0);
+    if (first_snoop == null || second_snoop == null || !first_snoop.eviction || !second_snoop.eviction ||
+        second_snoop.last_response_cycle >= first_snoop.last_response_cycle)
+      report_error($sformatf("line %h: the second back-invalidate was not answered ahead of the first", line));
+    expect_writes(line, 2, "line evicted twice behind a noncoherent write");
+    first = write_of(line, 0);
+    second = write_of(line, 1);
+    if (first != null && second != null && (first.writeback || !second.writeback))
+      report_error($sformatf("line %h: the second eviction's writeback overtook the write parked behind the first",
+                             line));
+    expect_memory(line, owned.modify_data, "line evicted twice behind a noncoherent write");
+  endtask
+
   task automatic test_evictions();
     line_t line;
     line_t ways [WAYS];
@@ -1538,9 +1629,15 @@ module bowerbird_tb;
     int snoops_before;
     int evictions_before;
     int first;
+    int west_credits;
     directed_settings();
     peers.retry_discarded = 0;
+
+    // West credits are withheld until the first phase has made its second eviction
+    west_credits = peers.credit_total;
+    peers.credit_total = 0;
     start_up();
+    evict_behind_parked_write(west_credits);
 
     for (int slice = 0; slice < SLICES; slice++) begin
 

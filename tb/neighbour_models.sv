@@ -457,6 +457,7 @@ package neighbour_models;
     int latency_min;
     int latency_max;
     int line_latency [line_t];           // fixed response latency of some lines
+    int socket_latency [int];            // fixed response latency of some sockets
     int awaiting_limit;                  // invalidate snoops awaiting answers
     int awaiting_margin;                 // early answers start this far below the limit
     int awaiting;
@@ -697,7 +698,7 @@ package neighbour_models;
         response.socket = s;
         response.dirty = owns_dirty(snoop.line, s);
         response.data = response.dirty ? data_of(snoop.line, s) : random.data();
-        response.ready_cycle = cycle + latency + random.below(4);
+        response.ready_cycle = cycle + (socket_latency.exists(s) ? socket_latency[s] : latency) + random.below(4);
         if (response.dirty) begin
           dirty_responses++;
           snoop.dirty[s] = 1'b1;
