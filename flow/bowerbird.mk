@@ -83,3 +83,10 @@ TOP_PICTURE_SOURCE ?= 3_place
 top-picture:
 	$(TOP_ORFS) run RUN_SCRIPT=$(abspath flow/bowerbird/picture.tcl) RUN_LOG_NAME_STEM=picture \
 		TOP_PICTURE_SOURCE=$(TOP_PICTURE_SOURCE) TOP_PICTURE=$(abspath $(TOP_WORK))/bowerbird_$(TOP_PICTURE_SOURCE)
+
+# TRIALS
+# A trial script on the top's results, outside the stages; point TOP_WORK at a copy of the build.
+TRIAL_SCRIPT ?= flow/bowerbird/trial_global_route.tcl
+.PHONY: top-trial
+top-trial:
+	$(TOP_ORFS) run RUN_SCRIPT=$(abspath $(TRIAL_SCRIPT)) RUN_LOG_NAME_STEM=$(basename $(notdir $(TRIAL_SCRIPT)))
