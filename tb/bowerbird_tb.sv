@@ -879,6 +879,7 @@ module bowerbird_tb;
     line_data_t dirty;
     line_data_t expected;
     write_record write;
+    int early;
     directed_settings();
     start_up();
 
@@ -975,20 +976,38 @@ module bowerbird_tb;
     // fragment-queue entry of each slice. The hits are answered one after
     // another in the order of the writes, so each noncoherent write reaches
     // the head of its input queue while the hit ahead of it still waits.
+    // Ahead of the hit in entry 5, 10, 15 or 20 one more line is hit and at
+    // once written noncoherently, so that write meets its own hit in that
+    // entry with every lower entry in use. That hit is answered first.
     for (int slice = 0; slice < SLICES; slice++) begin
       lines.delete();
+      early = 5 * (slice + 1);
       for (int k = 0; k < 4 * ((FRAGMENT_QUEUE_DEPTH + 3) / 4); k++) begin
         lines.push_back(line_of(slice, 100 + k, 24'h090000 + 24'(slice)));
         intent = tracker.add(lines[k], k % SOCKETS, UPDATE_SHARED_FILL);
         peers.line_latency[lines[k]] = 100 + 16 * k;
       end
+      line = line_of(slice, 100 + lines.size(), 24'h090000 + 24'(slice));
+      intent = tracker.add(line, slice, UPDATE_SHARED_FILL);
+      peers.line_latency[line] = 84;
       wait_taken(intent, 400, "fills ahead of the hits");
       wait_cycles(40);
-      for (int k = 0; k < lines.size(); k += 4)
-        void'(requester.add(address_of(lines[k]), 256, 1));
+      for (int k = 0; k < lines.size(); k += 4) begin
+        if (early < k || early >= k + 4) begin
+          void'(requester.add(address_of(lines[k]), 256, 1));
+          continue;
+        end
+        if (early > k)
+          void'(requester.add(address_of(lines[k]), 64 * (early - k), 1));
+        void'(requester.add(address_of(line), 64, 1));
+        void'(requester.add(address_of(line), 64, 0));
+        void'(requester.add(address_of(lines[early]), 64 * (k + 4 - early), 1));
+      end
       for (int k = 0; k < lines.size(); k += 4)
         void'(requester.add(address_of(lines[k]), 256, 0, 1));
       drain(3000);
+      expect_writes(line, 2, "hit and noncoherent write of the line ahead of the entry");
+      peers.line_latency.delete(line);
 
       // The hits left the entries invalid, so new writes of the lines miss
       snoops_before = board.invalidate_snoops;
@@ -1540,7 +1559,7 @@ module bowerbird_tb;
   // writeback shows at the south port. The first eviction's socket answers
   // late, so the second eviction and the parked write finish together.
   task automatic evict_behind_parked_write(int west_credits);
-    localparam int SLICE = 3;
+    localparam int SLICE = 0;
     localparam int SET = 97;
     line_t line;
     line_t touched;
@@ -1553,17 +1572,45 @@ module bowerbird_tb;
     snoop_record second_snoop;
     write_record first;
     write_record second;
+    line_t neighbour_victims [2];
+    int neighbour_sockets [2];
+    int granted_before;
 
-    // Full set, and the line that the next allocation evicts
+    // Full sets, and the line that the next allocation evicts
     fill_set(SLICE, SET, "fills of the set evicted twice");
+    for (int k = 0; k < 2; k++) begin
+      fill_set(SLICE, SET + 1 + k, "fills of a neighbouring set");
+      neighbour_victims[k] = victim_of(SLICE, SET + 1 + k);
+      neighbour_sockets[k] = board.filter.victim_way(SLICE, SET + 1 + k);
+    end
     line = victim_of(SLICE, SET);
     first_way = board.filter.victim_way(SLICE, SET);
     first_socket = first_way;            // fill_set gives way w to socket w
     dropped_way = (first_way + 1) % WAYS;
     owner = (first_socket + 3) % SOCKETS;
 
-    // First eviction, held in the block
+    // First eviction, held in the block. Allocations into the two
+    // neighbouring sets go just ahead of it, so it takes eviction-buffer entry
+    // 2. The three fills are offered back to back, before the east port can
+    // close on the first two evictions, so all three are taken.
+    for (int k = 0; k < 2; k++)
+      void'(tracker.add(fresh_line(SLICE, SET + 1 + k), owner, UPDATE_SHARED_FILL));
     apply_update(fresh_line(SLICE, SET), owner, UPDATE_SHARED_FILL, "allocation that evicts the line");
+
+    // Two credits let the neighbouring back-invalidates leave, and the rest
+    // stay with the peers until the second eviction
+    granted_before = peers.credits_granted;
+    peers.credits_to_grant = 2;
+    for (int i = 0; i < 20 && peers.credits_granted - granted_before < 2; i++)
+      @(negedge clk);
+    peers.withhold_credits = 1;
+    for (int i = 0; i < 300 && !(eviction_answered(neighbour_victims[0], neighbour_sockets[0]) &&
+                                 eviction_answered(neighbour_victims[1], neighbour_sockets[1])); i++)
+      @(negedge clk);
+    for (int k = 0; k < 2; k++)
+      if (!eviction_answered(neighbour_victims[k], neighbour_sockets[k]))
+        report_error($sformatf("the back-invalidate of line %h was not answered on the first two credits",
+                               neighbour_victims[k]));
 
     // A clean drop frees the next way, and an owned fill of the line takes it without a victim
     apply_update(line_of(SLICE, SET, board.filter.entries[SLICE][SET][dropped_way].tag), dropped_way,
@@ -1595,7 +1642,8 @@ module bowerbird_tb;
     apply_update(fresh_line(SLICE, SET), owner, UPDATE_SHARED_FILL, "allocation that evicts the line again");
     peers.socket_latency[first_socket] = 200;
     peers.credit_total = west_credits;
-    peers.credits_to_grant = west_credits;
+    peers.credits_to_grant = west_credits - 2;
+    peers.withhold_credits = 0;
     drain(3000);
     peers.socket_latency.delete();
 
@@ -1618,6 +1666,7 @@ module bowerbird_tb;
     line_t line;
     line_t ways [WAYS];
     line_t stream_set [WAYS];
+    line_t held [$];
     update_intent intent;
     update_intent owners [EVICTIONS];
     mesh_request requests [EVICTIONS];
@@ -1633,7 +1682,7 @@ module bowerbird_tb;
     directed_settings();
     peers.retry_discarded = 0;
 
-    // West credits are withheld until the first phase has made its second eviction
+    // West credits, two aside, are withheld until the first phase has made its second eviction
     west_credits = peers.credit_total;
     peers.credit_total = 0;
     start_up();
@@ -1654,6 +1703,26 @@ module bowerbird_tb;
       if (board.invalidate_snoops - snoops_before != 1)
         report_error($sformatf("slice %0d: %0d invalidate snoops for a line with one sharer left", slice,
                                board.invalidate_snoops - snoops_before));
+
+      // Hits of one 4 KB write hold fragment-queue entries 0 to 14 with slow
+      // answers, so the writes behind the evictions below take entries 15 up.
+      // The write's sixteenth line of the slice is a miss and takes no entry.
+      held.delete();
+      for (int k = 0; k < 15; k++) begin
+        held.push_back(line_of(slice, 64 + k, 24'h0a0000 + 24'(slice)));
+        intent = tracker.add(held[k], k % SOCKETS, UPDATE_SHARED_FILL);
+      end
+      wait_taken(intent, 400, "fills of the lines that hold the fragment queue");
+      wait_cycles(40);
+      foreach (held[k])
+        peers.line_latency[held[k]] = 400;
+      snoops_before = board.invalidate_snoops;
+      void'(requester.add(address_of(line_of(0, 64, 24'h0a0000 + 24'(slice))), 4096, 1));
+      for (int i = 0; i < 1000 && board.invalidate_snoops - snoops_before < held.size(); i++)
+        @(negedge clk);
+      if (board.invalidate_snoops - snoops_before != held.size())
+        report_error($sformatf("slice %0d: %0d invalidate snoops for %0d held lines", slice,
+                               board.invalidate_snoops - snoops_before, held.size()));
 
       // Writes of lines whose dirty evictions are still out. A fill that
       // evicts may wait at the east port for eviction room, and the evictions
@@ -1689,6 +1758,8 @@ module bowerbird_tb;
         expect_memory(ways[way], merge_bytes(owners[way].modify_data, requests[way].data[0],
                                              byte_range(8 * way, 8 * way + 15)),
                       $sformatf("write after the eviction of way %0d", way));
+      foreach (held[k])
+        peers.line_latency.delete(held[k]);
       peers.latency_min = 6;
       peers.latency_max = 24;
 
