@@ -11,7 +11,7 @@ top_supply_layer = "M6"
 
 [[mode]]
 name = "func"
-sdc = ["constraints/snoop_slice/func.sdc"]
+sdc = ["constraints/snoop_slice/func.sdc", "constraints/snoop_slice/func_test_pins.sdc"]
 
 [[mode]]
 name = "bist"
