@@ -177,6 +177,17 @@ core.
      - 0 (router); sign-off drc passed
      - 13,998
      - :doc:`slice_route`
+   * - slice-route-4
+     - ``snoop_slice``
+     - ef55824
+     - GDS and views (8 threads); whole sign-off run
+     - -12.7
+     - -19.2
+     - 14.8
+     - 0
+     - 0 (router); sign-off drc passed
+     - 13,998
+     - :doc:`slice_route`
    * - slice-eco-1
      - ``snoop_slice``
      - 6b871fc
@@ -251,6 +262,17 @@ core.
      - -34.7
      - -3.3
      - 796 gcells over capacity at round 10 (834 in top-grt-3)
+     - not run
+     - 81,102
+     - :doc:`top_global_route`
+   * - top-grt-5
+     - ``bowerbird``
+     - 2e404d9 (trial script), ef55824 (RTL)
+     - trial outside the stages: global route of the placement on the placed slice's views, four layer settings
+     - not read
+     - not read
+     - not read
+     - 1,792 with a tenth of M6 and M7 held back; 0 with none
      - not run
      - 81,102
      - :doc:`top_global_route`

@@ -253,3 +253,80 @@ registers, which the 37 ps of skew against them invites, if the paths they
 launch have the room) or an RTL change for the freeze (the next count
 computed a cycle ahead).
 
+
+The slice on the changed RTL (slice-route-4)
+---------------------------------------------
+
+Three RTL changes went in for the slice's misses (commit ef55824):
+
+- the input queue's count and update count add the arrivals first and let the
+  issue decision select between the sum and the sum less one, which takes the
+  next-count adder off the path from ``read_pointer`` through the issue logic;
+- the ways' chip enables follow ``head_valid`` alone (a read whose head is a
+  noncoherent fragment is dropped like a read that does not issue), which
+  takes the head's kind off the ``ce_in`` paths;
+- ``entry_evictions`` is a packed array, so that synthesis keeps one register
+  for each entry and bit.
+
+The slice was rebuilt from synthesis to its views with the same settings
+(``make slice-abstract SLICE_THREADS=8``). Detailed routing ended with no
+violation after 30 minutes, and the whole run took about 55 minutes to the
+views.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - slice-route-3
+     - slice-route-4
+   * - Setup at SS, sign-off (func and bist)
+     - -17.8 ps, 16 endpoints
+     - -12.7 ps, 3 endpoints
+   * - Hold, sign-off (FF)
+     - +16.1 ps
+     - +14.8 ps
+   * - Worst macro input (``make macro-margin``)
+     - 31.0 ps (``ce_in`` of way 6)
+     - 121.6 ps (``addr_in`` of way 0)
+   * - Utilization (``make slice-utilization``)
+     - 53.24%
+     - 53.16% (7,440.8 um2)
+   * - Register latency behind ``clk`` (mean, slow/typical/fast)
+     - 180.7/136.8/111.9 ps
+     - 185.0/139.6/113.6 ps
+   * - Detailed route
+     - 0 violations
+     - 0 violations
+
+The whole sign-off run (3 threads, 32 minutes) gave::
+
+    SIGNOFF OPEN snoop_slice (not signed off): 26 passed; open: rtl, slack;
+    not applicable: frozen, antenna, rebuilt, levels, goals, faults
+
+The first run timed ``scan_enable`` into 50 scan-enable pins in ``func``
+(-11.6 ps), since ``func.sdc`` leaves both test pins free for the flow's
+shift-path repair. The top's functional mode already holds them at 0 in
+sign-off, and the slice's now does the same with
+``constraints/snoop_slice/func_test_pins.sdc``. The scan enable's own
+transition is then timed in no mode: shift holds it at 1, and functional and
+BIST modes at 0. The slack group alone was run again on that setting::
+
+    fail setup/func/SS: -0.012744 ns, update_valid_q$_SDFF_PN0_/QN to
+         u_lookup.fragment_reserved[2]$_SDFF_PN0_/D; 3 of 10094 endpoints miss
+
+The input queue's count path now meets. The worst path is the lookup's
+reservation count: 20 cells from ``update_valid_q`` through the head, the
+issue decision and the reservation adder, with the capturing register clocked
+45 ps ahead of the launching one (166 against 211 ps). It has the same shape
+as the count path did, and the same RTL change would serve it.
+
+The RTL register correspondence got worse: 2,439 registers (257 before) and
+72 macro inputs. Synthesis now maps the fragment queue's ``entry_line``,
+``entry_slot`` and ``entry_waiting`` as memories widened to eight entries a
+word, so the netlist names ``entry_line[0][100]`` where the RTL names
+``entry_line[2][32]``, and the pairing by name fails for them and for every
+register they feed. The packed ``entry_evictions`` no longer appears among
+the registers whose partners are missing. ``equiv`` passed. Writing the other
+arrays of the fragment queue as packed vectors is the change planned for it;
+with the reservation count, it is an RTL change that rebuilds both levels and
+was not made in this run.

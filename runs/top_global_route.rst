@@ -239,3 +239,66 @@ global router's layer adjustment (fastroute.tcl keeps 10% of it back), take
 the vertical steps in the margin strip by widening it, or cut the spine's
 buffers (the scan shift paths are 5,054 of the endpoints that hold repair
 served in top-cts-4).
+
+Zero vertical capacity over the slices' straps (top-grt-5)
+----------------------------------------------------------
+
+The rebuilt top (RTL of commit ef55824, placed against the placed slice's
+views) was routed globally outside the stages, from its placement, with the
+flow's settings and 15 rounds (``make top-trial
+TRIAL_SOURCE=3_place``, ``flow/bowerbird/trial_global_route.tcl``, 4
+threads). The clock tree is not needed to show the fault: the placement alone
+left 1,792 overflows::
+
+    M5     632928   345977  54.66%   0 / 2 /   62
+    M6     965449   190376  19.72%   2 / 0 /   55
+    M7    1531945   153823  10.04%   0 / 6 / 1643
+
+``flow/bowerbird/congestion_summary.py`` groups the router's congestion
+report. Of the 1,043 gcells over capacity, 802 lie over the west slices and
+180 over the east ones, none in the spine, and 949 of the 982 vertical ones
+have a capacity of zero. Every one of those stands on a row of the slice's
+M6 straps (2.3 to 3.2 um above a multiple of 5.4 um from the slice's origin,
+where the VSS and VDD straps lie). Over a slice M7 is the only vertical layer
+the top has, and M7 itself is free there: the top's M7 straps every 10.8 um
+are the only shapes on it.
+
+The router treats M7 as a transition layer, since its default via is wider
+than 0.8 of the track pitch, and halves M7's capacity over every tile that an
+M6 obstruction of a macro spans. With a tenth of M6 and M7 held back on top
+of that, the strap rows were left with no vertical capacity at all, so every
+west or east net that had to move up or down by even one gcell over a slice
+could do so only between two strap rows, 5.4 um apart, and the rows near the
+ports overflowed. top-grt-3 and top-grt-4 ran with the same setting and
+failed in the same places, but their congestion reports were not kept, so
+their capacities were not read.
+
+Three trials on the same placement, 15 rounds each:
+
+.. list-table::
+   :header-rows: 1
+
+   * - M6 and M7 adjustment
+     - Overflow
+     - Rounds
+   * - 0.10 (the flow until now)
+     - 1,792 (1,643 on M7)
+     - 15, not converged
+   * - 0.10, the slices' 44 M6 obstructions taken out of the abstract
+     - 1,792, the same
+     - 15, not converged
+   * - 0.0
+     - 0
+     - 3
+   * - 0.0, with 0.10 kept in the spine by a region adjustment
+     - 893 (872 on M7)
+     - 15, not converged
+
+The second trial shows that the supply pins alone (the same rectangles as
+the obstructions) cause the halving. The region adjustment raised the
+router's reported M6 and M7 capacity from 1.0 and 1.5 million to 6.0 and 5.5
+million, so its result is not a measurement and it is not used.
+``fastroute.tcl`` now holds nothing back on M6 and M7 anywhere. Neither
+layer has a cell pin, and the quarter kept on M2 to M5 still leaves room for
+the vias down to the cells. Whether detailed routing in the spine needs more
+room on M7 is judged on the routed top.
