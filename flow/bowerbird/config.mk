@@ -81,7 +81,7 @@ export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_FLOW)/place.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_FLOW)/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/spine_cut.tcl
 
-export PRE_DETAIL_PLACE_TCL = $(TOP_FLOW)/spine_clamp.tcl
+export PRE_DETAIL_PLACE_TCL = $(TOP_FLOW)/port_heights.tcl
 # improve_placement moves fenced flops out of their fences (DPL-0008), so only the legalizer runs.
 export ENABLE_DPO = 0
 export POST_DETAIL_PLACE_TCL = $(TOP_FLOW)/place_repair.tcl

@@ -1,15 +1,15 @@
-# TRIAL: PORT CELLS AT THEIR PINS' HEIGHTS (top-grt-4 in runs/top_global_route.rst)
-# Not part of the flow. Run as PRE_DETAIL_PLACE_TCL in place of spine_clamp.tcl, from the resized
-# placement, on a copy of the results outside the stages:
-#   make -f $FLOW_HOME/Makefile ... RESULTS_DIR=<copy> PRE_DETAIL_PLACE_TCL=<this file> \
-#     do-3_5_place_dp do-3_place do-3_place.sdc do-cts do-5_1_grt
-# It did not change the global route's overflow much, so the flow keeps spine_clamp.tcl alone.
+# PORT CELLS AT THEIR PINS' HEIGHTS
+# Over a slice the top has only M6 across and M7 up and down, and the global router gives M7 no
+# capacity on the rows of the slice's M6 straps. A west or east port net whose first cell stood
+# above or below its pin had to step over those rows and overflowed (top-grt-3, top-grt-4 with a
+# tenth of M7 held back, top-grt-6). Each cell on such a net stands at its pin's height on the
+# spine's nearer edge before legalization, so the net crosses the slice on one M6 track.
 source $::env(TOP_FLOW)/spine_clamp.tcl
 set block [ord::get_db_block]
 set rows [$block getRows]
 set row_height [[[lindex $rows 0] getSite] getHeight]
 set core [$block getCoreArea]
-# Each cell on a west or east port net stands at its pin's height, on the spine's nearer edge.
+# ALIGNMENT
 set aligned 0
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
@@ -26,4 +26,4 @@ foreach bterm [$block getBTerms] {
     incr aligned
   }
 }
-puts "Trial: $aligned port cells of the west and east edges stand at their pins' heights."
+puts "Ports: $aligned cells of west and east port nets stand at their pins' heights."
