@@ -302,3 +302,54 @@ million, so its result is not a measurement and it is not used.
 layer has a cell pin, and the quarter kept on M2 to M5 still leaves room for
 the vias down to the cells. Whether detailed routing in the spine needs more
 room on M7 is judged on the routed top.
+
+The clocked top with nothing held back (top-grt-6)
+--------------------------------------------------
+
+The staged flow (``make top-final TOP_CORES=8``) placed and clocked the top
+on the views of slice-route-4 and routed it globally with the new setting.
+The tree came out with setup -63.2 ps (TNS -14.1 ns) and hold +1.3 ps after
+14,569 hold buffers. The global route did not converge in its 30 rounds and
+the stage stopped (``GRT-0116``)::
+
+    round                       5     10     15     20     25     30
+    gcells over capacity      285    490    550    386    441    357
+
+    M7   1746249   288465   16.52%   0 / 3 / 381
+    Total                             1 / 5 / 395
+
+Of the 357 gcells left, 345 were vertical gcells of capacity zero over the
+west slices, on the strap rows again, all on ``snoop_rsp_data`` nets. Their
+loads stood far from their pins: ``snoop_rsp_data[375]`` (pin at 182.7 um)
+drove a repeater at (121.1, 154.4) um, ``snoop_rsp_data[307]`` (164.3 um) one at
+(157.8, 180.9) um, and the guide of the first climbed 28 um over the slice in
+a staircase of short M7 steps between strap rows.
+
+Two trials on the same clocked database (outside the stages, 4 threads) did
+not help:
+
+- the slice's M1 to M5 obstructions turned into the top's own obstructions
+  over each slice, to keep M6 from being taken as a transition layer over
+  them: the router's M6 capacity stayed the same (1,179,567) and 613
+  overflows were left after 20 rounds;
+- the CUGR router (``-use_cugr``) finished in 27 seconds with 8,468
+  overflows.
+
+Port cells at their pins' heights (top-grt-7)
+---------------------------------------------
+
+top-grt-4 had set every cell on a west or east port net at its pin's height
+on the spine's edge before legalization, but with a tenth of M7 held back.
+The same script, with nothing held back, was run as a trial from the resized
+placement of top-grt-6 through detailed placement, the tree and the global
+route (6 threads)::
+
+    Ports: 939 cells of west and east port nets stand at their pins' heights.
+    [INFO GRT-0102] Start extra iteration 4/30
+    M6   1179567   306153   25.95%   0 / 0 / 0
+    M7   1746249   276429   15.83%   0 / 0 / 0
+
+The global route converged after four rounds with no overflow, and the tree
+gave setup -65.5 ps and hold +1.3 ps, as in top-grt-6. The script is now the
+flow's detailed-placement hook (``port_heights.tcl``), and the staged run
+starts again from placement.
