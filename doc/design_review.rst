@@ -150,8 +150,9 @@ not, since the slice has not finished its detailed route.
        area after the tree. At depth 24 the slice's 7,212 um2 placed plus
        about 340 um2 for the tree, hold buffers and repair give a core of
        13,998 um2 (die 118.8 x 118.8 um), which placement fills to 51.6%.
-     - flow run utilization on the routed slice: 53.24% on slice-route-3,
-       within 54% +- 2 (``make slice-utilization``; its bad case fails)
+     - flow run utilization on the routed slice: 53.16% on slice-route-4
+       (53.24% on slice-route-3), within 54% +- 2 (``make
+       slice-utilization``; its bad case fails)
    * - R12
      - Socket 1 holds X shared and asks for ownership, so its fill is
        outstanding. A coherent write to X hits and snoops socket 1, which

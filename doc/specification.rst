@@ -1027,17 +1027,18 @@ Placement reads 51.6% on that core. The hold buffers come from the macros'
 50 ps hold time (*estimate*) against the short clock-to-output of the issue
 registers.
 
-Measured on the routed slice (run slice-route-3, RTL of commit 6b871fc,
-``make slice-utilization``): 7,452.0 um2 in 34,096 instances on the
-13,998.2 um2 core, 53.24%. At 54% the core would be 13,800.1 um2, a die of
-117.91 x 118.01 um (the script's square at the as-built aspect). The slice
-keeps its 118.8 x 118.8 um die, 0.8% more core than 54% asks. With that
+Measured on the routed slice (run slice-route-4, RTL of commit ef55824,
+``make slice-utilization``): 7,440.8 um2 in 33,870 instances on the
+13,998.2 um2 core, 53.16%. At 54% the core would be 13,779.3 um2, a die of
+117.82 x 117.93 um (the script's square at the as-built aspect). The slice
+keeps its 118.8 x 118.8 um die, 1.6% more core than 54% asks. With that
 slice, the top's die follows from the floorplan above: 2 x 118.8 + 90 + 2 x
 1.08 by 2 x 118.8 + 10 + 2 x 1.08 um, 329.76 x 249.76 um (82,362 um2). These
 outlines become the die-area goal only at the RTL freeze, which is not yet
-declared: the routed runs call for two more RTL changes (the fragment queue's
-eviction bits written entry by entry, and the input queue's count update, the
-slice's worst setup path), and each rebuilds both levels.
+declared: the routed slice calls for two more RTL changes (the fragment
+queue's arrays written as packed vectors, for the sign-off's register
+correspondence, and the lookup's reservation count computed ahead of the
+issue decision, the slice's worst setup path), and each rebuilds both levels.
 
 The macros have their pins on the left edge on M4. In the unmirrored slice
 they stand in four columns against the west edge, ways 0 to 3 flush with the
