@@ -33,11 +33,12 @@ module slice_eviction_buffer
   output logic                 retire_dirty
 );
 
-  logic [EVICTIONS-1:0] entry_valid;
-  logic [LINE_BITS-1:0] entry_line [EVICTIONS];
-  logic [SOCKETS-1:0]   entry_waiting [EVICTIONS];
-  logic [EVICTIONS-1:0] entry_follows [EVICTIONS]; // older evictions of the line still ahead
-  logic                 entry_dirty [EVICTIONS];
+  // Packed, so that synthesis does not map the entries as a memory.
+  logic [EVICTIONS-1:0]                entry_valid;
+  logic [EVICTIONS-1:0][LINE_BITS-1:0] entry_line;
+  logic [EVICTIONS-1:0][SOCKETS-1:0]   entry_waiting;
+  logic [EVICTIONS-1:0][EVICTIONS-1:0] entry_follows;   // older evictions of the line still ahead
+  logic [EVICTIONS-1:0]                entry_dirty;
 
   logic [SOCKETS-1:0]   response_bit;
   logic [EVICTIONS-1:0] same_line;

@@ -43,15 +43,16 @@ module slice_fragment_queue
 
   localparam int DEPTH = FRAGMENT_QUEUE_DEPTH;
 
-  logic [DEPTH-1:0]     entry_valid;
-  logic [LINE_BITS-1:0] entry_line [DEPTH];
-  logic [6:0]           entry_slot [DEPTH];
-  logic [SOCKETS-1:0]   entry_waiting [DEPTH];   // targets not yet answered
-  // evictions of the line still ahead; packed, so that synthesis keeps one
-  // register for each entry and bit instead of mapping a memory, whose
-  // register names depend on which bits it finds constant
-  logic [DEPTH-1:0][EVICTIONS-1:0] entry_evictions;
-  logic                 entry_dirty [DEPTH];
+  // The entries are packed vectors, so that synthesis keeps one register for
+  // each entry and bit. An unpacked array is mapped as a memory and widened to
+  // several entries a word, and its register names then no longer follow the
+  // RTL.
+  logic [DEPTH-1:0]                entry_valid;
+  logic [DEPTH-1:0][LINE_BITS-1:0] entry_line;
+  logic [DEPTH-1:0][6:0]           entry_slot;
+  logic [DEPTH-1:0][SOCKETS-1:0]   entry_waiting;     // targets not yet answered
+  logic [DEPTH-1:0][EVICTIONS-1:0] entry_evictions;   // evictions of the line still ahead
+  logic [DEPTH-1:0]                entry_dirty;
 
   logic [SOCKETS-1:0]   response_bit;
   logic [EVICTIONS-1:0] retiring;

@@ -36,12 +36,13 @@ module slice_input_queue
   localparam int ENTRIES = FRAGMENT_ENTRIES + UPDATE_ENTRIES;
   localparam int UPDATE_MARGIN = 3;    // updates that may still be on their way
 
-  logic                 entry_update [ENTRIES];
-  logic                 entry_coherent [ENTRIES];
-  logic [LINE_BITS-1:0] entry_line [ENTRIES];
-  logic [6:0]           entry_slot [ENTRIES];
-  logic [1:0]           entry_kind [ENTRIES];
-  logic [2:0]           entry_socket [ENTRIES];
+  // Packed, so that synthesis does not map the entries as a memory.
+  logic [ENTRIES-1:0]                entry_update;
+  logic [ENTRIES-1:0]                entry_coherent;
+  logic [ENTRIES-1:0][LINE_BITS-1:0] entry_line;
+  logic [ENTRIES-1:0][6:0]           entry_slot;
+  logic [ENTRIES-1:0][1:0]           entry_kind;
+  logic [ENTRIES-1:0][2:0]           entry_socket;
 
   logic [2:0] write_pointer;
   logic [2:0] fragment_pointer;

@@ -92,6 +92,8 @@ module slice_lookup
 
   // RESERVATIONS
   logic [FRAGMENT_COUNT_BITS-1:0]  fragment_reserved;
+  logic [FRAGMENT_COUNT_BITS-1:0]  fragment_reserved_kept;   // after misses and releases
+  logic [FRAGMENT_COUNT_BITS-1:0]  fragment_reserved_next;
   logic [EVICTION_COUNT_BITS-1:0]  eviction_reserved;
   logic [EVICTION_COUNT_BITS-1:0]  eviction_reserved_next;
 
@@ -365,6 +367,15 @@ module slice_lookup
 
   assign fragment_miss = compare_valid & compare_reserved & ~fragment_hit & ~fragment_park;
   assign fill_kept = compare_valid & fill & ~evict;
+
+  // The issue decision settles last in the cycle, so misses and releases are
+  // taken off the count first, and a new reservation only selects between
+  // that count and the count plus one.
+  assign fragment_reserved_kept = fragment_reserved
+                                - FRAGMENT_COUNT_BITS'(fragment_miss)
+                                - FRAGMENT_COUNT_BITS'(fragment_release);
+  assign fragment_reserved_next = (issue & head_reserve) ? fragment_reserved_kept + 1'b1 : fragment_reserved_kept;
+
   assign eviction_reserved_next = eviction_reserved
                                 + EVICTION_COUNT_BITS'(fill_arrival)
                                 - EVICTION_COUNT_BITS'(fill_kept)
@@ -376,10 +387,7 @@ module slice_lookup
       fragment_reserved <= '0;
       eviction_reserved <= '0;
     end else begin
-      fragment_reserved <= fragment_reserved
-                         + FRAGMENT_COUNT_BITS'(issue & head_reserve)
-                         - FRAGMENT_COUNT_BITS'(fragment_miss)
-                         - FRAGMENT_COUNT_BITS'(fragment_release);
+      fragment_reserved <= fragment_reserved_next;
       eviction_reserved <= eviction_reserved_next;
     end
   end

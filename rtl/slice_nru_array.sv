@@ -14,7 +14,7 @@ module slice_nru_array
   input  logic [WAYS-1:0] write_bits
 );
 
-  logic [WAYS-1:0] bits [SETS];
+  logic [SETS-1:0][WAYS-1:0] bits;   // packed, so that synthesis does not map a memory
 
   // The init sweep clears every set, so the bits need no reset.
   always_ff @(posedge clk) begin

@@ -37,8 +37,9 @@ module slice_snoop_unit
   localparam int POINTER_BITS = $clog2(WAITING);
   localparam int COUNT_BITS = $clog2(WAITING + 1);
 
-  logic                    waiting_eviction [WAITING];
-  logic [4:0]              waiting_index [WAITING];
+  // Packed, so that synthesis does not map the queue as a memory.
+  logic [WAITING-1:0]      waiting_eviction;
+  logic [WAITING-1:0][4:0] waiting_index;
   logic [POINTER_BITS-1:0] write_pointer;
   logic [POINTER_BITS-1:0] read_pointer;
   logic [COUNT_BITS-1:0]   count;
