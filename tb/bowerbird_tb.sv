@@ -1488,6 +1488,9 @@ module bowerbird_tb;
   // victim. The sets are taken one after another, so each set starts from
   // the bits that the set before it left. A touch is a shared fill by a
   // socket that does not yet hold the line, so that the entry changes.
+  // Seven allocations a set make every way from 0 to 6 the victim once and
+  // roll the NRU word over on way 6, so one NRU bit stuck in any set and way
+  // moves a victim or the rollover.
   function automatic line_t set_line(int slice, int set, int index);
     return line_of(slice, set, 24'h050000 + 24'(index));
   endfunction
@@ -1513,22 +1516,22 @@ module bowerbird_tb;
     for (int slice = 0; slice < SLICES; slice++)
       void'(tracker.add(set_line(slice, SETS - 1, 4), 5, UPDATE_SHARED_FILL));
 
-    // Ways 0 to 2 touched, then two allocations
+    // Ways 0 to 2 touched, then allocations evict ways 3 to 6 and 0 to 2
     for (int set = 0; set < SETS; set++) begin
       for (int way = 0; way < 3; way++)
         for (int slice = 0; slice < SLICES; slice++)
           void'(tracker.add(set_line(slice, set, way), way + 1, UPDATE_SHARED_FILL));
-      for (int index = 8; index < 10; index++)
+      for (int index = 8; index < 15; index++)
         for (int slice = 0; slice < SLICES; slice++)
-          intent = tracker.add(set_line(slice, set, index), index - 2, UPDATE_SHARED_FILL);
+          intent = tracker.add(set_line(slice, set, index), (index - 2) % SOCKETS, UPDATE_SHARED_FILL);
     end
 
     for (int i = 0; i < 150000 && !tracker.idle(); i++)
       @(negedge clk);
     wait_taken(intent, 100, "last allocation");
     drain(3000);
-    if (board.eviction_snoops - evictions_before != 2 * SETS * SLICES)
-      report_error($sformatf("%0d back-invalidates after two allocations into each of %0d full sets",
+    if (board.eviction_snoops - evictions_before != 7 * SETS * SLICES)
+      report_error($sformatf("%0d back-invalidates after seven allocations into each of %0d full sets",
                              board.eviction_snoops - evictions_before, SETS * SLICES));
     expect_exact("victim_sets");
   endtask
