@@ -287,6 +287,17 @@ core.
      - not run
      - 81,102
      - :doc:`top_place_repair`
+   * - top-place-10
+     - ``bowerbird``
+     - 74706b3
+     - placement on the placed slice's views (3 threads); rtl check passes
+     - -4.0
+     - -6.5
+     - -14.2 (ideal clocks)
+     - not run
+     - not run
+     - 81,102
+     - :doc:`top_rtl_check`
 
 The bench's workload run decided the fragment-queue depth and the slice and
 top changes for throughput; see :doc:`workload_throughput`.
