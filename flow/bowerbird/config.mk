@@ -107,6 +107,7 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export FASTROUTE_TCL = $(TOP_FLOW)/fastroute.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/port_nets.tcl
 export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/global_route_report.tcl
 
 # TIMING REPAIR
