@@ -353,3 +353,28 @@ The global route converged after four rounds with no overflow, and the tree
 gave setup -65.5 ps and hold +1.3 ps, as in top-grt-6. The script is now the
 flow's detailed-placement hook (``port_heights.tcl``), and the staged run
 starts again from placement.
+
+The repairs after the global route (top-grt-8)
+----------------------------------------------
+
+The staged run from placement with ``port_heights.tcl`` (8 threads)
+reproduced top-grt-7 exactly: the same tree (setup -65.5 ps, hold +1.3 ps
+after 14,569 hold buffers) and a global route without overflow after four
+rounds, with the same layer figures. The stage then repaired the design on
+the global route's parasitics::
+
+    [INFO RSZ-0038] Inserted 47 buffers in 29 nets.
+    [INFO RSZ-0094] Found 24 endpoints with setup violations.   (worst -43.4 ps)
+    [INFO RSZ-0046] Found 1663 endpoints with hold violations.  (worst -27.9 ps)
+    [INFO RSZ-0032] Inserted 1705 hold buffers.                 (20 minutes)
+
+The legalizer that followed moved cells by up to 61.3 um, and the
+incremental global route of the changed nets was still in its maze rounds
+(``mazeRouteMSMD`` in a stack sample) 45 minutes later, when the run was
+stopped. The buffers on long nets and the displaced cells are taken to have
+put west and east port nets back onto vertical steps over the slices; the
+nets that the repair changed were not listed before the run was stopped.
+
+``port_nets.tcl`` (before the global route) now sets every west and east
+port net and each cell on it dont-touch and FIRM, so that the repairs leave
+them as placed: 1,060 nets and 927 cells.
