@@ -2,8 +2,9 @@
 # Each west or east port net crosses a slice on one M6 track to a cell at its pin's height. The
 # repairs after global routing buffered such nets along their wires, and the legalizer moved cells
 # by up to 61 um, so nets stepped over the slices' strap rows again, where the router has no
-# vertical capacity, and the incremental route did not end (top-grt-8). The nets and their cells
-# are kept as placed through the stage's repairs.
+# vertical capacity, and the incremental route did not end (top-grt-8). The nets are kept from
+# buffering and their cells from moving. The cells stay free to be resized: the resizer stops when a
+# load it would buffer is dont-touch (RSZ-3006).
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 set kept_nets 0
@@ -18,9 +19,8 @@ foreach bterm [$block getBTerms] {
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
     if {[[$inst getMaster] isBlock] || [$inst isFixed]} continue
-    set_dont_touch [get_cells [$inst getName]]
     $inst setPlacementStatus FIRM
     incr kept_cells
   }
 }
-puts "Port nets: $kept_nets west and east nets and $kept_cells of their cells kept as placed."
+puts "Port nets: $kept_nets west and east nets kept unbuffered, $kept_cells of their cells fixed in place."
