@@ -1034,11 +1034,15 @@ Measured on the routed slice (run slice-route-4, RTL of commit ef55824,
 keeps its 118.8 x 118.8 um die, 1.6% more core than 54% asks. With that
 slice, the top's die follows from the floorplan above: 2 x 118.8 + 90 + 2 x
 1.08 by 2 x 118.8 + 10 + 2 x 1.08 um, 329.76 x 249.76 um (82,362 um2). These
-outlines become the die-area goal only at the RTL freeze, which is not yet
-declared: the routed slice calls for two more RTL changes (the fragment
-queue's arrays written as packed vectors, for the sign-off's register
-correspondence, and the lookup's reservation count computed ahead of the
-issue decision, the slice's worst setup path), and each rebuilds both levels.
+outlines are the die-area goal from the RTL freeze on: a slice of
+118.8 x 118.8 um (14,113 um2) and a die of 329.76 x 249.76 um (82,362 um2).
+
+**RTL freeze.** The RTL is frozen from commit 74706b3. That commit wrote the
+slice's arrays as packed vectors, so that sign-off's register correspondence
+pairs every register by name, and computes the lookup's reservation count
+ahead of the issue decision, the routed slice's worst setup path. Both were
+the last changes that the routed runs called for. Any later change to the
+RTL is made as an ECO on the frozen design's database.
 
 The macros have their pins on the left edge on M4. In the unmirrored slice
 they stand in four columns against the west edge, ways 0 to 3 flush with the

@@ -276,6 +276,39 @@ core.
      - not run
      - 81,102
      - :doc:`top_global_route`
+   * - top-grt-6
+     - ``bowerbird``
+     - 2e404d9 (flow), ef55824 (RTL)
+     - global route of the clocked top on slice-route-4's views (stage), stopped after 30 rounds
+     - -63.2 (after the tree)
+     - -14,117
+     - 1.3
+     - 395 (357 gcells) at round 30
+     - not run
+     - 81,102
+     - :doc:`top_global_route`
+   * - top-grt-7
+     - ``bowerbird``
+     - 67a77dc (trial), ef55824 (RTL)
+     - trial outside the stages: port cells at their pins' heights, tree, global route
+     - -65.5 (after the tree)
+     - -14,091
+     - 1.3
+     - 0 after four rounds
+     - not run
+     - 81,102
+     - :doc:`top_global_route`
+   * - top-grt-8
+     - ``bowerbird``
+     - bd29aa7 (flow), ef55824 (RTL)
+     - the same in the stages, then the stage's repairs; incremental route stopped after 45 minutes
+     - -43.4 (global route, before repair)
+     - not read
+     - -27.9 (global route, before repair)
+     - 0 before the repairs
+     - not run
+     - 81,102
+     - :doc:`top_global_route`
    * - top-place-6
      - ``bowerbird``
      - 6b871fc
