@@ -188,6 +188,17 @@ core.
      - 0 (router); sign-off drc passed
      - 13,998
      - :doc:`slice_route`
+   * - slice-route-5
+     - ``snoop_slice``
+     - 74706b3 (RTL freeze)
+     - GDS and views (8 threads); whole sign-off run
+     - -46.8
+     - -343
+     - 15.0
+     - 0
+     - 0 (router); sign-off drc passed
+     - 13,998
+     - :doc:`slice_route`
    * - slice-eco-1
      - ``snoop_slice``
      - 6b871fc

@@ -330,3 +330,72 @@ the registers whose partners are missing. ``equiv`` passed. Writing the other
 arrays of the fragment queue as packed vectors is the change planned for it;
 with the reservation count, it is an RTL change that rebuilds both levels and
 was not made in this run.
+
+The slice on the frozen RTL (slice-route-5)
+-------------------------------------------
+
+Commit 74706b3 made the two RTL changes that slice-route-4 called for: every
+array of the slice is a packed vector, so that synthesis maps no memory but
+the eight way macros, and the lookup's reservation count is computed before
+the issue decision, which then selects between the count and the count plus
+one. The RTL is frozen from that commit. Built through placement first, the
+slice's register correspondence passed with every register and macro input
+proved (three registers, ``u_eviction_buffer.entry_follows[5]``, ``[10]`` and
+``[15]``, rest on 64 random runs of 20,000 cycles), and the top's own check on
+its placed database passed as well (:doc:`top_rtl_check`).
+
+The slice was rebuilt from synthesis to its views in a checkout of its own (8
+threads, 41 minutes, the detailed route 22 minutes with no violation), while
+the top's runs kept the views of slice-route-4.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - slice-route-4 (RTL ef55824)
+     - slice-route-5 (RTL 74706b3)
+   * - Setup at SS, sign-off (func and bist)
+     - -12.7 ps, 3 endpoints
+     - -46.8 ps, 18 endpoints (343 ps in all)
+   * - Hold, sign-off (FF)
+     - +14.8 ps
+     - +15.0 ps
+   * - RTL register correspondence
+     - 2,439 registers and 72 macro inputs fail
+     - passes
+   * - Slew at SS
+     - passes
+     - 26 pins over 320 ps (worst 359.7 ps)
+   * - Worst macro input (``make macro-margin``)
+     - 121.6 ps
+     - 146.1 ps (``addr_in[0]`` of way 0)
+   * - Utilization (``make slice-utilization``)
+     - 53.16%
+     - 53.08% (7,430.0 um2)
+   * - Register latency behind ``clk`` (mean, slow/typical/fast)
+     - 185.0/139.6/113.6 ps
+     - 184.0/138.6/112.7 ps
+   * - Flops
+     - 4,871
+     - 4,866
+
+The whole sign-off run (4 threads, 17 minutes)::
+
+    SIGNOFF FAIL snoop_slice (not signed off): 24 passed; failed: rtl,
+    electrical, record; open: slack
+
+``rtl`` failed only on the pending row left from slice-route-4 ("nothing
+fails under the pending row"), and ``record`` on the figures recorded for
+slice-route-3. The row was taken out, the slew miss listed, and the run
+repeated with ``--record``.
+
+The worst setup path did not shorten. It still starts at the input queue's
+``read_pointer``, goes through the head select (one buffer drives 84 loads)
+and the lookup's issue decision, about 20 cells, and now ends three cells
+after the issue decision instead of four, in the reservation count. The
+capturing register is clocked 31 ps ahead of the launching one. The depth is
+in the issue decision itself, and the RTL is frozen, so the remaining levers
+are the flow's: a setup margin for the repairs or a clock buffer ahead of the
+count registers. The slew misses are on nets that the setup repair after the
+global route loaded with cloned gates (``clone8023`` and its neighbours) and
+buffers. Neither was tried in this run.
