@@ -48,10 +48,11 @@ Levels
 
 The slice is hardened once and placed four times, so every copy has the same
 layout, timing model and scan chains. At ``FRAGMENT_QUEUE_DEPTH`` = 24 the
-slice synthesizes to 28,388 cells with 4,871 flops, LVT only, and the top to
+slice synthesizes to 28,381 cells with 4,866 flops, LVT only, and the top to
 38,644 cells with 11,767 flops, with the slices and macros as black boxes
-(the flow's synthesis at commit 6b871fc). The planning estimates were 23,000
-cells a slice and 18,000 for the top. A fragment-queue depth of 24 costs the
+(the flow's synthesis, of the slice at commit 74706b3 and of the top at
+6b871fc). The planning estimates were 23,000 cells a slice and 18,000 for
+the top. A fragment-queue depth of 24 costs the
 slice 3,944 cells over a depth of 16, and the top was 55,009 cells before its
 clock gates went in. The figures above are the planned sizes from now on.
 Function was neither cut nor padded to meet the estimates. Slice index ``s`` equals
@@ -961,10 +962,10 @@ are stitched alike.
 Bits of scan ports  Domain                       Chains  Flops           Flops a chain
 ==================  ===========================  ======  ==============  ===============
 ``[35:0]``          top, ``clk``                 36      about 11,750    326 or 327
-``[51:36]``         ``u_slice_nw``               16      4,871           304 or 305
-``[67:52]``         ``u_slice_sw``               16      4,871           304 or 305
-``[83:68]``         ``u_slice_ne``               16      4,871           304 or 305
-``[99:84]``         ``u_slice_se``               16      4,871           304 or 305
+``[51:36]``         ``u_slice_nw``               16      4,866           304 or 305
+``[67:52]``         ``u_slice_sw``               16      4,866           304 or 305
+``[83:68]``         ``u_slice_ne``               16      4,866           304 or 305
+``[99:84]``         ``u_slice_se``               16      4,866           304 or 305
 ``[100]``           top, ``apb_clk``             1       about 100       about 100
 ==================  ===========================  ======  ==============  ===============
 
