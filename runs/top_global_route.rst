@@ -378,3 +378,31 @@ nets that the repair changed were not listed before the run was stopped.
 ``port_nets.tcl`` (before the global route) now sets every west and east
 port net and each cell on it dont-touch and FIRM, so that the repairs leave
 them as placed: 1,060 nets and 927 cells.
+
+Port nets kept as placed (top-grt-9)
+------------------------------------
+
+The stage was run again from the same tree with ``port_nets.tcl`` as its
+global-route hook, which set the 1,060 west and east port nets dont-touch and
+their 927 cells FIRM. With the cells dont-touch as well, the resizer stopped
+at once::
+
+    [WARNING ODB-1211] InsertBufferBeforeLoads: Load pin 'output2679/A' is dont_touch.
+    [ERROR RSZ-3006] Failed to insert buffer before loads for net net2678
+
+so only the nets stayed dont-touch. The global route again converged after
+four rounds, the repair of the design and of setup went by quickly (46
+buffers in 28 nets, and its incremental route took 8 seconds), and hold
+repair inserted 1,705 buffers in 20 minutes, as before. The legalizer then
+moved cells by up to 39.5 um, and the incremental route after it was in its
+maze rounds again 22 minutes later (stack sample), when it was stopped. So
+the port nets were not what the repairs disturbed, and which nets they were
+has not been found.
+
+The routed top (top-route-1) therefore skips the repairs after the global
+route (``SKIP_INCREMENTAL_REPAIR``): the tree stage's repair is the last, and
+the hold misses that the global route's parasitics show (1,663 endpoints,
+worst -27.9 ps in top-grt-8) stay for an ECO after routing. top-route-1 ran
+with ``port_nets.tcl`` still in place, which without the repairs changes
+nothing but the placement status of 927 cells, and the hook is not kept in
+the flow.

@@ -107,7 +107,9 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export FASTROUTE_TCL = $(TOP_FLOW)/fastroute.tcl
-export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/port_nets.tcl
+# The repairs after the global route leave an incremental route that has not ended within 45 minutes
+# (top-grt-8, top-grt-9); the tree stage's repair is the last before routing.
+export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/global_route_report.tcl
 
 # TIMING REPAIR

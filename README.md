@@ -17,36 +17,52 @@ pass-through of the I/O stack's inbound channel.
 The picture is the placed top (run top-place-6): the four slices stand in
 the corners, the east pair mirrored so that every slice's pins face the
 90 um spine, and the nine write-buffer register files stand in two columns at
-mid-height of the spine. The routed slice is in `runs/snoop_slice_route.png`
-(run slice-route-3) and the placed slice in `runs/snoop_slice_place.png`.
+mid-height of the spine. The routed slice on the frozen RTL is in
+`runs/snoop_slice_route.png` (run slice-route-5) and the placed slice in
+`runs/snoop_slice_place.png`.
 
 ## Status
 
-The design is **not signed off**. The slice is routed to GDS (run
-slice-route-3) and its whole sign-off run passes every check but setup
-(-17.8 ps at SS on 16 endpoints of the input queue's count update) and the
-RTL register correspondence of one array (a naming effect of synthesis;
-`equiv` passes); both stand in `signoff/pending`. The top is placed and
-clocked on the routed slice's views (setup -34.6 ps on one output path, hold
--3.3 ps after 12,383 hold buffers), but its global route did not converge
-(vertical overflow over the west slices, `runs/top_global_route.rst`), so the
-top has no routed database, GDS or whole sign-off run yet. RTL freeze is not
-declared: the routed runs call for two more RTL changes, recorded in the
-specification's slice outline section and in `runs/slice_route.rst`.
+The design is **not signed off**.
+
+The RTL is frozen from commit 74706b3 ("Bowerbird-HA specification", section
+"Floorplan", RTL freeze): its last two changes, to the slice only, packed
+every slice array, so that sign-off's register correspondence passes, and
+moved the lookup's reservation count ahead of the issue decision. The slice
+outline (118.8 x 118.8 um) and the die (329.76 x 249.76 um) are the die-area
+goal from then on, derived in the same section.
+
+The slice on the frozen RTL is routed to GDS (run slice-route-5). Its whole
+sign-off run passes every check but setup (-46.8 ps at SS on 18 endpoints of
+the lookup's reservation count) and slew (26 pins over 320 ps after the
+repair's cloning); both stand in `signoff/pending`.
+
+The top's global route now converges (design review R10): with no capacity
+held back on M6 and M7 and with the west and east port cells at their pins'
+heights, the clocked top routed globally with no overflow after four rounds
+(top-grt-7, and the same in the stages). The repairs that the flow makes
+after the global route leave an incremental route that did not end within 45
+minutes (top-grt-8 and top-grt-9), so the top's route, TOP_ROUTE_STATUS. The
+top is built on the views of slice-route-4, whose slice RTL predates the
+freeze (the top's own RTL is unchanged by it); it has to be rebuilt on
+slice-route-5's views.
 
 Open, besides the misses in `signoff/pending`:
 
-- the top's global route (top-grt-3; overflow on M7 over the west slices from
-  the west-edge nets, not cured by holding their buffers at the pins' heights
-  in trial top-grt-4) and everything after it: detailed
-  route, GDS, the top's whole sign-off run, and flat timing and port budgets
-  on extracted parasitics (they ran on the clocked databases of both levels);
-- the 60 ps macro margin on the routed slice: the chip-enable inputs of ways
-  3, 6 and 7 have 54.1, 31.0 and 34.6 ps (`make macro-margin`);
-- the slice's setup miss, for which a sizing ECO gained only 2 ps and whose
-  detailed route did not converge (`make slice-eco-trial`, not in the
-  stages);
-- the two RTL changes above, then RTL freeze and the die-area goal;
+- the top: TOP_OPEN_ITEMS;
+- the slice's setup miss and slew misses on the frozen RTL, for the flow's
+  repairs (a setup margin, or a clock buffer ahead of the count registers);
+  a sizing ECO on slice-route-3 gained only 2 ps and its detailed route did
+  not converge (`make slice-eco-trial`, not in the stages);
+- three mutant survivors change no port and stay listed: in the slice, the
+  fragment queue's snoop-index compare for entry 13 with bit 4 stuck at 0
+  (only index 29, which never occurs, would match); at the top, the core
+  reset synchronizer's input stuck at 1 in the BIST engine's `compare` and in
+  the acknowledge unit's `ack_valid` (each differs only in a cycle that the
+  synchronizer still holds in reset);
+- the scope of functional sign-off: `func` and `bist` hold `scan_enable` and
+  `test_mode` at 0 and `shift` holds them at 1, so the scan enable's own
+  transition is timed in no mode;
 - the scan swap and stitch scripts are near copies between the two levels,
   each level has its own stamp script, and the top's register-file clock
   buffers repeat the slice's macro clock buffers in shape (the two
