@@ -387,7 +387,15 @@ The whole sign-off run (4 threads, 17 minutes)::
 ``rtl`` failed only on the pending row left from slice-route-4 ("nothing
 fails under the pending row"), and ``record`` on the figures recorded for
 slice-route-3. The row was taken out, the slew miss listed, and the run
-repeated with ``--record``.
+repeated with ``--record`` (4 threads, 15 minutes), which wrote the slice's
+figures to ``runs/signoff.csv``::
+
+    SIGNOFF OPEN snoop_slice (not signed off): 25 passed; open: slack,
+    electrical; not applicable: frozen, antenna, rebuilt, levels, goals,
+    faults, record
+
+``make scan-shift`` on this slice flushed its 16 chains (305 flops at most),
+and ``make slvt-share`` read 0% SLVT.
 
 The worst setup path did not shorten. It still starts at the input queue's
 ``read_pointer``, goes through the head select (one buffer drives 84 loads)

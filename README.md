@@ -73,21 +73,21 @@ Open, besides the misses in `signoff/pending`:
 | Fragment throughput (workload run) | at least 1,000 per 1,000 cycles | 999 (seeds 1 to 40: mean 999.0), with at most 64 snoops awaiting answers | bench workload |
 | BIST over all 41 macros | at most 4,000 cycles, pass/fail per macro | 2,565 cycles, all pass | bench bist, commit 6b871fc |
 | No-snoop latency | at most 7 cycles | 6 cycles at every slice | `make latency`, commit 59dcbd1 |
-| Setup at SS, 5% OCV, 30 ps uncertainty, slice | 0 ps | -12.7 ps routed (3 endpoints of the lookup's reservation count, in func and bist) | slice-route-4, sign-off run |
+| Setup at SS, 5% OCV, 30 ps uncertainty, slice | 0 ps | -46.8 ps routed (18 endpoints of the lookup's reservation count, in func and bist); -12.7 ps on the RTL before the freeze | slice-route-5 and slice-route-4, sign-off runs |
 | Setup at SS, 5% OCV, 30 ps uncertainty, top | 0 ps | +5.6 ps after placement; -34.6 ps after the clock tree (one output path) | top-place-9, top-cts-5 |
 | Hold at SS and FF | 0 ps | slice +16.1 ps routed; top -3.3 ps after the clock tree (12,383 hold buffers) | slice-route-3, top-cts-5 |
-| Slice utilization, routed | 54% | 53.16% (7,440.8 um2 on a 13,998 um2 core) | `make slice-utilization`, slice-route-4 |
+| Slice utilization, routed | 54% | 53.08% (7,430.0 um2 on a 13,998 um2 core) | `make slice-utilization`, slice-route-5 |
 | SLVT share | at most 25% of cells | 0% (LVT only) at both levels | `make slvt-share`: routed slice, clocked top |
 | Scan chains | at most 360 flops, none crossing a partition | slice 16 chains of at most 305; top 36 of 326 or 327 and one `apb_clk` chain of 10; every chain flushed | `make scan-shift`: routed slice, clocked top |
-| Functional macro paths in `func` | at least 60 ps of setup slack | slice 121.6 ps routed (`addr_in` of way 0); top 62.2 ps (clocked, placement estimates) | `make macro-margin`: slice-route-4, top-cts-5 |
+| Functional macro paths in `func` | at least 60 ps of setup slack | slice 146.1 ps routed (`addr_in[0]` of way 0); top 62.2 ps (clocked, placement estimates) | `make macro-margin`: slice-route-5, top-cts-5 |
 | Flat timing across both levels | 0 ps in every mode and corner | func and bist at SS: setup -34.2 ps (9 endpoints); hold -0.5 ps at SS and -3.3 ps at FF; shift setup met (placement estimates on both clocked databases, not sign-off figures) | `make flat-timing FLAT_STAGE=4_cts` |
 | Slice port budgets against the top | within the slice's budgets, and the slice's side within 10 ps of the slice alone | 3 misses (`response_valid` 20.9 ps against a 25 ps minimum, in each mode) and 87 pins whose slice side differs by more than 10 ps (the clocked slice's placement estimates against its routed views) | `make port-budgets FLAT_STAGE=4_cts` |
 | Control outputs after reset | never unknown | none unknown, each reset alone | `make reset-xcheck` |
-| Static IR drop | 1.0% in the slice, 2.0% in the top | slice: sign-off `ir` passes; top not run | slice-route-3 sign-off run |
+| Static IR drop | 1.0% in the slice, 2.0% in the top | slice: sign-off `ir` passes; top not run | slice-route-5 sign-off run |
 | Mutants caught | 26 of 30, and 14 of 20 in control logic | slice 29 and 20; top 28 and 20 (the three survivors change no port, see below) | CI function checks, commit 6f980cd |
 | Coverage | 90% of lines and branches | top 99.8% and 99.3%; slice 99.5% and 98.8% | `signoff run --only coverage`, commit 6f980cd |
-| Top spine wire cut | no global-route overflow | 0 overflows on the older clocked top (top-grt-2); the current top's global route did not converge (2,063 gcells over capacity at round 25, over the west slices, not in the spine) | top-grt-2, top-grt-3 |
-| Slice size | 23,000 cells planned | 28,336 cells at synthesis | slice-route-4 |
+| Top spine wire cut | no global-route overflow | 0 overflows after four rounds on the clocked top, with port cells at their pins' heights and no M6 or M7 capacity held back | top-grt-7 and its staged repeat |
+| Slice size | 23,000 cells planned | 28,381 cells at synthesis | slice-route-5 |
 | Top size | 18,000 cells planned | 38,644 cells at synthesis | top-place-6 |
 
 Run records are in `runs/` (`runs/runs.rst` is the table).
