@@ -12,9 +12,9 @@ model while the workload's throughput was raised. Every finding is fixed, and
 the last column names the bench run, protocol model or flow run that covers
 it. The bench runs are those of the top bench, and the models are the message
 and pipeline models described in "Bowerbird-HA specification", section
-"Protocol models". Of the two flow runs named, the top's global route has
-been run (top-grt-2, no overflow); the utilization of the routed slice has
-not, since the slice has not finished its detailed route.
+"Protocol models". Both flow runs named have been run: the top's global
+route (top-grt-7, no overflow) and the utilization of the routed slice
+(slice-route-5, 53.08%).
 
 .. list-table::
    :header-rows: 1
@@ -137,10 +137,11 @@ not, since the slice has not finished its detailed route.
      - The spine is sized from its worst cut, about 90 um (3,281 M5 and M7
        tracks). The pass-through and long north-south buses may run on M7
        over the slices, and the response unit sits beside the write buffer.
-     - flow run top global route with no overflow: top-grt-2 (older RTL,
-       4,892 hold buffers) converged with none; top-grt-3 on the current RTL
-       and the routed slice did not converge (M7 over the west slices), and
-       trial top-grt-4 did not either; open (runs: top global route)
+     - flow run top global route with no overflow: the clocked top on the
+       routed slice's views converged after four rounds with none (top-grt-7
+       and its staged repeat), once M6 and M7 held no capacity back and the
+       west and east port cells stood at their pins' heights; congestion map
+       in the run records (runs: top global route)
    * - R11
      - The slice outline was sized from synthesized area (6,700 um2 at 54%,
        12,400 um2). Scan flops, hold buffers at the macro inputs and the
@@ -150,8 +151,8 @@ not, since the slice has not finished its detailed route.
        area after the tree. At depth 24 the slice's 7,212 um2 placed plus
        about 340 um2 for the tree, hold buffers and repair give a core of
        13,998 um2 (die 118.8 x 118.8 um), which placement fills to 51.6%.
-     - flow run utilization on the routed slice: 53.16% on slice-route-4
-       (53.24% on slice-route-3), within 54% +- 2 (``make
+     - flow run utilization on the routed slice: 53.08% on slice-route-5
+       (53.16% on slice-route-4), within 54% +- 2 (``make
        slice-utilization``; its bad case fails)
    * - R12
      - Socket 1 holds X shared and asks for ownership, so its fill is

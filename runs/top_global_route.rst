@@ -350,7 +350,12 @@ route (6 threads)::
     M7   1746249   276429   15.83%   0 / 0 / 0
 
 The global route converged after four rounds with no overflow, and the tree
-gave setup -65.5 ps and hold +1.3 ps, as in top-grt-6. The script is now the
+gave setup -65.5 ps and hold +1.3 ps, as in top-grt-6. The congestion map of
+the same route, repeated without the later repairs in top-route-1, is
+``runs/bowerbird_grt_congestion.png`` (M5 on the left, M7 on the right): M5
+is blocked over the slices and runs at 80 to 100% in the spine, and M7 shows
+full rows over every slice at its M6 straps, where the router counts no
+vertical capacity. The script is now the
 flow's detailed-placement hook (``port_heights.tcl``), and the staged run
 starts again from placement.
 
