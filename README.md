@@ -42,14 +42,20 @@ held back on M6 and M7 and with the west and east port cells at their pins'
 heights, the clocked top routed globally with no overflow after four rounds
 (top-grt-7, and the same in the stages). The repairs that the flow makes
 after the global route leave an incremental route that did not end within 45
-minutes (top-grt-8 and top-grt-9), so the top's route, TOP_ROUTE_STATUS. The
-top is built on the views of slice-route-4, whose slice RTL predates the
-freeze (the top's own RTL is unchanged by it); it has to be rebuilt on
-slice-route-5's views.
+minutes (top-grt-8 and top-grt-9), so the routed top (top-route-1) skips them;
+its detailed route had not finished when these results were written, so the
+top has no GDS or whole sign-off run yet. The top is built on the views of
+slice-route-4, whose slice RTL predates the freeze (the top's own RTL is
+unchanged by it); it has to be rebuilt on slice-route-5's views.
 
 Open, besides the misses in `signoff/pending`:
 
-- the top: TOP_OPEN_ITEMS;
+- the top: its detailed route (top-route-1), GDS and whole sign-off run; the
+  hold misses left by skipping the repairs after the global route (1,663
+  endpoints, worst -27.9 ps on the global route's parasitics, top-grt-8), for
+  an ECO after routing; the rebuild on slice-route-5's views; and flat timing
+  and port budgets on extracted parasitics (their last runs read the clocked
+  databases of both levels, `FLAT_STAGE=4_cts`);
 - the slice's setup miss and slew misses on the frozen RTL, for the flow's
   repairs (a setup margin, or a clock buffer ahead of the count registers);
   a sizing ECO on slice-route-3 gained only 2 ps and its detailed route did
@@ -74,11 +80,11 @@ Open, besides the misses in `signoff/pending`:
 | BIST over all 41 macros | at most 4,000 cycles, pass/fail per macro | 2,565 cycles, all pass | bench bist, commit 6b871fc |
 | No-snoop latency | at most 7 cycles | 6 cycles at every slice | `make latency`, commit 59dcbd1 |
 | Setup at SS, 5% OCV, 30 ps uncertainty, slice | 0 ps | -46.8 ps routed (18 endpoints of the lookup's reservation count, in func and bist); -12.7 ps on the RTL before the freeze | slice-route-5 and slice-route-4, sign-off runs |
-| Setup at SS, 5% OCV, 30 ps uncertainty, top | 0 ps | +5.6 ps after placement; -34.6 ps after the clock tree (one output path) | top-place-9, top-cts-5 |
-| Hold at SS and FF | 0 ps | slice +16.1 ps routed; top -3.3 ps after the clock tree (12,383 hold buffers) | slice-route-3, top-cts-5 |
+| Setup at SS, 5% OCV, 30 ps uncertainty, top | 0 ps | -65.5 ps after the clock tree (TNS -14.1 ns, placement estimates); -43.4 ps on 24 endpoints on the global route's parasitics, before repair | top-grt-7, top-grt-8 |
+| Hold at SS and FF | 0 ps | slice +15.0 ps routed; top +1.3 ps after the clock tree (14,569 hold buffers, placement estimates), -27.9 ps on the global route's parasitics | slice-route-5, top-grt-7, top-grt-8 |
 | Slice utilization, routed | 54% | 53.08% (7,430.0 um2 on a 13,998 um2 core) | `make slice-utilization`, slice-route-5 |
-| SLVT share | at most 25% of cells | 0% (LVT only) at both levels | `make slvt-share`: routed slice, clocked top |
-| Scan chains | at most 360 flops, none crossing a partition | slice 16 chains of at most 305; top 36 of 326 or 327 and one `apb_clk` chain of 10; every chain flushed | `make scan-shift`: routed slice, clocked top |
+| SLVT share | at most 25% of cells | 0% (LVT only) at both levels | `make slvt-share`: slice-route-5, clocked top (top-cts-5) |
+| Scan chains | at most 360 flops, none crossing a partition | slice 16 chains of at most 305; top 36 of 326 or 327 and one `apb_clk` chain of 10; every chain flushed | `make scan-shift`: slice-route-5, clocked top (top-cts-5) |
 | Functional macro paths in `func` | at least 60 ps of setup slack | slice 146.1 ps routed (`addr_in[0]` of way 0); top 62.2 ps (clocked, placement estimates) | `make macro-margin`: slice-route-5, top-cts-5 |
 | Flat timing across both levels | 0 ps in every mode and corner | func and bist at SS: setup -34.2 ps (9 endpoints); hold -0.5 ps at SS and -3.3 ps at FF; shift setup met (placement estimates on both clocked databases, not sign-off figures) | `make flat-timing FLAT_STAGE=4_cts` |
 | Slice port budgets against the top | within the slice's budgets, and the slice's side within 10 ps of the slice alone | 3 misses (`response_valid` 20.9 ps against a 25 ps minimum, in each mode) and 87 pins whose slice side differs by more than 10 ps (the clocked slice's placement estimates against its routed views) | `make port-budgets FLAT_STAGE=4_cts` |
