@@ -320,6 +320,17 @@ core.
      - not run
      - 81,102
      - :doc:`top_global_route`
+   * - top-route-1
+     - ``bowerbird``
+     - 70a1e6a (flow), ef55824 (RTL)
+     - from top-grt-9's clocked database, global route without the repairs after it, then detailed route (8 threads); the detailed route had not finished at this writing (28,426 violations after the first pass)
+     - not read
+     - not read
+     - not read
+     - 0 after four rounds
+     - not finished
+     - 81,102
+     - :doc:`top_global_route`
    * - top-place-6
      - ``bowerbird``
      - 6b871fc
