@@ -77,7 +77,7 @@ Open, besides the misses in `signoff/pending`:
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Fragment throughput (workload run) | at least 1,000 per 1,000 cycles | 999 (seeds 1 to 40: mean 999.0), with at most 64 snoops awaiting answers | bench workload |
-| BIST over all 41 macros | at most 4,000 cycles, pass/fail per macro | 2,565 cycles, all pass | bench bist, commit 6b871fc |
+| BIST over all 41 macros | at most 4,000 cycles, pass/fail per macro | 2,565 cycles, all pass | bench bist, slice-route-5 sign-off run (commit 8a4dc07) |
 | No-snoop latency | at most 7 cycles | 6 cycles at every slice | `make latency`, commit 59dcbd1 |
 | Setup at SS, 5% OCV, 30 ps uncertainty, slice | 0 ps | -46.8 ps routed (18 endpoints of the lookup's reservation count, in func and bist); -12.7 ps on the RTL before the freeze | slice-route-5 and slice-route-4, sign-off runs |
 | Setup at SS, 5% OCV, 30 ps uncertainty, top | 0 ps | -65.5 ps after the clock tree (TNS -14.1 ns, placement estimates); -43.4 ps on 24 endpoints on the global route's parasitics, before repair | top-grt-7, top-grt-8 |
@@ -90,8 +90,8 @@ Open, besides the misses in `signoff/pending`:
 | Slice port budgets against the top | within the slice's budgets, and the slice's side within 10 ps of the slice alone | 3 misses (`response_valid` 20.9 ps against a 25 ps minimum, in each mode) and 87 pins whose slice side differs by more than 10 ps (the clocked slice's placement estimates against its routed views) | `make port-budgets FLAT_STAGE=4_cts` |
 | Control outputs after reset | never unknown | none unknown, each reset alone | `make reset-xcheck` |
 | Static IR drop | 1.0% in the slice, 2.0% in the top | slice: sign-off `ir` passes; top not run | slice-route-5 sign-off run |
-| Mutants caught | 26 of 30, and 14 of 20 in control logic | slice 29 and 20; top 28 and 20 (the three survivors change no port, see below) | CI function checks, commit 6f980cd |
-| Coverage | 90% of lines and branches | top 99.8% and 99.3%; slice 99.5% and 98.8% | `signoff run --only coverage`, commit 6f980cd |
+| Mutants caught | 26 of 30, and 14 of 20 in control logic | slice 29 and 20; top 28 and 20 (the three survivors change no port; they are listed above) | CI function checks, commit cb88742 |
+| Coverage | 90% of lines and branches | top 99.8% and 99.3%; slice 99.5% and 98.8% | `signoff run --only coverage`, commit cb88742 |
 | Top spine wire cut | no global-route overflow | 0 overflows after four rounds on the clocked top, with port cells at their pins' heights and no M6 or M7 capacity held back | top-grt-7 and its staged repeat |
 | Slice size | 23,000 cells planned | 28,381 cells at synthesis | slice-route-5 |
 | Top size | 18,000 cells planned | 38,644 cells at synthesis | top-place-6 |
