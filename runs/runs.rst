@@ -323,7 +323,7 @@ core.
    * - top-route-1
      - ``bowerbird``
      - 70a1e6a (flow), ef55824 (RTL)
-     - from top-grt-9's clocked database, global route without the repairs after it, then detailed route (8 threads); the detailed route had not finished at this writing (28,426 violations after the first pass)
+     - from top-grt-9's clocked database, global route without the repairs after it, then detailed route (8 threads); the detailed route had not finished at this writing (28,426 violations after the first pass, 8,633 after the first repair round)
      - not read
      - not read
      - not read

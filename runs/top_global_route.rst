@@ -411,3 +411,14 @@ worst -27.9 ps in top-grt-8) stay for an ECO after routing. top-route-1 ran
 with ``port_nets.tcl`` still in place, which without the repairs changes
 nothing but the placement status of 927 cells, and the hook is not kept in
 the flow.
+
+The detailed route of top-route-1 (8 threads) took 40 minutes for its first
+pass, which left 28,426 violations; its first repair round left 8,633 (30
+minutes), and the second round was still running, at 8,242, when these
+records were written::
+
+    [INFO DRT-0195] Start 0th optimization iteration.
+    [INFO DRT-0199]   Number of violations = 28426.
+    [INFO DRT-0195] Start 1st optimization iteration.
+    [INFO DRT-0199]   Number of violations = 8633.
+    [INFO DRT-0195] Start 2nd optimization iteration.
