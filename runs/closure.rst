@@ -538,3 +538,74 @@ not ended when this record was written; it was not carried on. The west
 port nets' overflow therefore stands as the first thing to fix at the global
 route, at its cause (the strap rows over the slices that give M7 no
 capacity, or pins placed so that no net has to step a row).
+
+West and east ports in the router's clear tile rows (top-grt-13 to top-grt-15)
+-----------------------------------------------------------------------------
+
+The router's report of top-route-3 puts its 208 overflowed tiles in the rows
+of the north-west slice's M6 straps (tile rows at 132.24, 132.81, 137.94,
+143.07, 148.77 um and so on), each a vertical edge of capacity 0. Its tiles
+are 0.570 um squares from the die's origin (15 average M2 pitches). Two
+parts of the router's model meet there. Over a slice the top has only M6
+across and M7 up and down, and OpenROAD counts M6 and M7 as transition
+layers (their default vias are wider than 0.8 of a pitch), so it halves
+their capacity over every tile that the slice's obstruction on the layer
+below covers: M6 over the slice's M5 keeps about four of its eight or nine
+tracks a row. M7 in a row that an M6 strap touches has capacity 0 in the
+router's reports; which step of the model takes the rest was not traced. A port
+net whose pin and first cell stand in different tile rows must step rows
+somewhere; over a slice it can do so only between straps, and the spine's
+M7 is full of north and south port nets. Every port cell stood within
+1.0 um of its pin's height, but in another tile row than its pin for 524 of
+the 927 cells.
+
+Three global routes of top-cts-13's database (old RTL; 30 rounds), the first
+two with a script outside the repository (one thread, no constraints loaded)
+that did what ``flow/bowerbird/trial_port_rows.tcl`` does now, the third with
+that file as the trial's hook on a copy of the results (``make -f
+flow/bowerbird.mk top-trial TRIAL_TCL=flow/bowerbird/trial_port_rows.tcl
+TRIAL_ROUNDS=30``, 12 threads)::
+
+    Trial: 524 port cells outside their pins' tile rows before
+    West and east pin slots: global-route tiles of 0.570 um, 738 and 738 slots in clear rows
+    Port rows: 927 cells of 927 west and east port nets FIRM in their pins' tile rows (tiles of 0.570 um)
+    Trial: 0 port cells outside their pins' tile rows after
+    Total          5603580       2030940           36.24%             0 /  0 /  0
+
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - West and east pins
+     - Port cells
+     - Overflow (tiles, M7)
+   * - top-grt-13
+     - as placed (every third free M6 track, 708 west pins in 2,741 slots)
+     - as placed (524 outside their pins' tile rows)
+     - 207 (199 on M7, all over the west slices), 8 minutes
+   * - top-grt-14
+     - only in tile rows that no M6 strap touches (2,076 slots, every other one taken)
+     - in their pins' tile rows
+     - 538 (512 on M7, over the west slices, in strap rows), 19 minutes
+   * - top-grt-15
+     - as top-grt-14, at most three a tile row over a slice and six in the channel between the slices (738 slots)
+     - in their pins' tile rows
+     - 0, 5 minutes
+
+top-grt-14 put about 4.5 pins in a clear row, more than the four tracks that
+the halving leaves on M6 over a slice, so nets left their rows and met the
+strap rows' M7 again. With at most three a row, every net crosses its slice
+in its own tile row.
+
+``pins.tcl`` now places the west and east pins so, and ``port_heights.tcl``
+stands the cells of each west and east port net, before legalization, at
+the end of the westmost or eastmost row segment that lies wholly inside its
+pin's tile row, clear of the end caps and taps (``port_rows.tcl``). The
+cells are FIRM and dont-touch from then on, as are their port nets, so that
+no legalization moves them out of the row and no repair buffers the nets
+elsewhere; ``grt_repair.tcl`` stops if any cell stands outside its row. The
+first attempt at the placement stage put cells at the spine's outermost x,
+which is not the end of every row segment, and the legalizer's checks failed
+on 133 overlaps with end caps (``DPL-0033``); the rows' ends and fixed cells
+are now read.

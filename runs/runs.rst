@@ -531,6 +531,39 @@ core.
      - 0 (router); 14 slews over 320 ps
      - 13,998
      - :doc:`closure`
+   * - top-grt-13
+     - ``bowerbird``
+     - working copy before the commit of this row
+     - global route of top-cts-13 (trial, pins and port cells as placed), to read the overflow
+     - not run
+     - not run
+     - not run
+     - 207
+     - not run
+     - 81,102
+     - :doc:`closure`
+   * - top-grt-14
+     - ``bowerbird``
+     - working copy before the commit of this row
+     - as top-grt-13, with pins in clear tile rows and port cells in their pins' rows
+     - not run
+     - not run
+     - not run
+     - 538
+     - not run
+     - 81,102
+     - :doc:`closure`
+   * - top-grt-15
+     - ``bowerbird``
+     - the commit of this row
+     - as top-grt-14, at most three pins a tile row over a slice (``trial_port_rows.tcl``)
+     - not run
+     - not run
+     - not run
+     - 0
+     - not run
+     - 81,102
+     - :doc:`closure`
    * - top-cts-gates-1
      - ``bowerbird``
      - ec59af7 (branch ``clock-gate-split``)

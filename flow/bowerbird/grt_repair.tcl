@@ -14,30 +14,18 @@ set block [ord::get_db_block]
 set placed [dict create]
 foreach inst [$block getInsts] { dict set placed [$inst getName] [$inst getLocation] }
 
-# The cells of the west and east port nets stand at their pins' heights, so that each net crosses
-# its slice on one M6 track. Legalized again after the repairs, they left their heights, and the
-# second route overflowed on M7 over the slices (287 of 345, top-grt-12). They stay FIRM meanwhile.
-set core [$block getCoreArea]
-set held {}
-foreach bterm [$block getBTerms] {
-  set net [$bterm getNet]
-  if {$net eq "NULL"} continue
-  lassign [$bterm getFirstPinLocation] ok px py
-  if {$px > [$core xMin] && $px < [$core xMax]} continue
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {[$inst getPlacementStatus] ne "PLACED" || [[$inst getMaster] isBlock]} continue
-    $inst setPlacementStatus FIRM
-    lappend held $inst
-  }
-}
-puts "Global-route repair: [llength $held] west and east port cells held in place"
+# The cells of the west and east port nets stand FIRM and dont-touch in their pins' tile rows since
+# the placement (port_rows.tcl), so the repairs leave them and their nets as they are. Legalized with
+# the rest, they had left their heights, and the second route overflowed on M7 over the slices (287 of
+# 345, top-grt-12). A cell outside its row here stops the stage.
+source $::env(TOP_FLOW)/port_rows.tcl
+set misses [port_row_misses $block]
+if {$misses} { error "Global-route repair: $misses port cells stand outside their pins' tile rows" }
 
 repair_design_helper
 repair_timing_helper -max_buffer_percent 40
 detailed_placement
 check_placement -verbose
-foreach inst $held { $inst setPlacementStatus PLACED }
 
 # TOUCHED NETS
 # The cells that the repairs added or the legalizer moved, and the nets on them, are what an

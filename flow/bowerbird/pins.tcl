@@ -157,16 +157,58 @@ foreach {edge y0 y1} [list north [expr {[$core yMax] - $reach}] [$die yMax] sout
   }
   dict set slots $edge [lsort -integer -index 0 $free]
 }
+# West and east pins also keep to the global router's clear rows. The router's tiles are 15 average
+# M2 track pitches square from the die's origin. Over a slice its model gives M7 no capacity in a
+# tile row that an M6 strap touches (top-route-3: 199 such tiles overflowed), so a net whose pin
+# stands in another tile row than its first cell, or whose row is too full to cross on M6, overflows
+# there. A pin stands only in a tile row that no M6 strap of a slice or of the spine touches between
+# the die's edge and the spine's first 10 um, no more pins stand in a row than it has M6 room for,
+# and port_rows.tcl puts the net's cells into that row.
+source $::env(TOP_FLOW)/port_rows.tcl
+set tile [grt_tile_size $block]
+set slices {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "snoop_slice"} { lappend slices [list [[$inst getBBox] yMin] [[$inst getBBox] yMax]] }
+}
+if {[llength $slices] != 4} { error "pin slots: [llength $slices] slices found, 4 expected" }
 foreach {edge x0 x1} [list west [$die xMin] [expr {$spine_west + $reach}] east [expr {$spine_east - $reach}] [$die xMax]] {
   set obstacles [layer_obstacles $block M6 $x0 [$die yMin] $x1 [$die yMax]]
-  dict set slots $edge [free_tracks $block M6 y [expr {[$core yMin] + $corner_gap}] [expr {[$core yMax] - $corner_gap}] $obstacles 1]
+  set blocked [dict create]
+  foreach box $obstacles {
+    lassign $box bx0 by0 bx1 by1
+    for {set row [expr {$by0 / $tile}]} {$row <= ($by1 - 1) / $tile} {incr row} { dict set blocked $row 1 }
+  }
+  set rows [dict create]
+  foreach slot [free_tracks $block M6 y [expr {[$core yMin] + $corner_gap}] [expr {[$core yMax] - $corner_gap}] $obstacles 1] {
+    set row [expr {[lindex $slot 0] / $tile}]
+    if {![dict exists $blocked $row]} { dict lappend rows $row $slot }
+  }
+  # Over a slice the router also halves M6 (a transition layer above the slice's M5 obstruction), which
+  # leaves four tracks in a tile row: a pin takes at most three of them. Between the slices, in the
+  # channel, a row keeps its eight or nine tracks and takes up to six pins.
+  set clear {}
+  dict for {row tracks} $rows {
+    set over_slice 0
+    foreach slice $slices {
+      if {($row + 1) * $tile > [lindex $slice 0] && $row * $tile < [lindex $slice 1]} { set over_slice 1 }
+    }
+    set most [expr {$over_slice ? 3 : 6}]
+    set count [llength $tracks]
+    if {$count <= $most} {
+      lappend clear {*}$tracks
+    } else {
+      for {set pick 0} {$pick < $most} {incr pick} { lappend clear [lindex $tracks [expr {int(($pick + 0.5) * $count / $most)}]] }
+    }
+  }
+  dict set slots $edge [lsort -integer -index 0 $clear]
 }
+puts [format "West and east pin slots: global-route tiles of %.3f um, %d and %d slots in clear rows" \
+  [expr {$tile / double($dbu)}] [llength [dict get $slots west]] [llength [dict get $slots east]]]
 
 # PLACE
 # The groups of an edge stand centred on it, in order, with a gap between groups. A pin takes every
-# slot where the edge is crowded and up to every fourth where it has room: the west and east buses
-# then leave at least two of every three M6 tracks over the slices free, and still gather around
-# mid-height.
+# slot where the edge is crowded and up to every fourth where it has room, so the west and east buses
+# still gather around mid-height.
 set group_gap 4
 set report [open $::env(REPORTS_DIR)/pin_order.txt w]
 dict for {edge groups} $edges {

@@ -1,30 +1,8 @@
-# PORT CELLS AT THEIR PINS' HEIGHTS
-# Over a slice the top has only M6 across and M7 up and down, and the global router gives M7 no
-# capacity on the rows of the slice's M6 straps. A west or east port net whose first cell stood
-# above or below its pin had to step over those rows and overflowed (top-grt-3, top-grt-4 with a
-# tenth of M7 held back, top-grt-6). Each cell on such a net stands at its pin's height on the
-# spine's nearer edge before legalization, so the net crosses the slice on one M6 track.
+# PORT CELLS IN THEIR PINS' ROWS
+# The cells of each west and east port net stand in its pin's tile row of the global router, FIRM and
+# dont-touch from here on (port_rows.tcl). Before this, each cell was only moved to its pin's height
+# and legalized with the rest: after the tree stage 524 of 927 stood in another tile row than their
+# pins, and the first global route overflowed on 208 tiles over the west slices (top-route-3).
 source $::env(TOP_FLOW)/spine_clamp.tcl
-set block [ord::get_db_block]
-set rows [$block getRows]
-set row_height [[[lindex $rows 0] getSite] getHeight]
-set core [$block getCoreArea]
-# ALIGNMENT
-set aligned 0
-foreach bterm [$block getBTerms] {
-  set net [$bterm getNet]
-  if {$net eq "NULL"} continue
-  lassign [$bterm getFirstPinLocation] ok px py
-  if {$px > [$core xMin] && $px < [$core xMax]} continue
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {[$inst isFixed] || [[$inst getMaster] isBlock]} continue
-    set y [expr {[$core yMin] + int(round(double($py - [$core yMin]) / $row_height - 0.5)) * $row_height}]
-    set width [[$inst getMaster] getWidth]
-    set x [expr {$px < [$core xMin] ? $spine_west : $spine_east - $width}]
-    $inst setLocation $x $y
-    incr aligned
-  }
-}
-puts "Ports: $aligned cells of west and east port nets stand at their pins' heights."
-
+source $::env(TOP_FLOW)/port_rows.tcl
+align_port_cells [ord::get_db_block]
