@@ -266,6 +266,21 @@ route (top-grt-7, no overflow) and the utilization of the routed slice
        all on the bank's enable.
      - flow run top-cts-14 (setup TNS -0.82 ns after the tree); bench, all
        runs
+   * - R22
+     - The plan let the west and east ports cross the slices on M6 and M7
+       wherever their pins fell. The top's global router halves M6 and M7
+       over a slice and reads M7 as full in every tile row that a slice's
+       M6 strap touches, so a port net whose pin and port buffer stood in
+       different tile rows, or whose row held more pins than the halved M6
+       takes, could not cross (top-route-3: 208 tiles over, all on
+       ``snoop_rsp_data`` over the west slices).
+     - serious
+     - West and east pins stand only in tile rows that no M6 strap touches,
+       at most three a row over a slice and six in the channel between two
+       slices, and each port net's cells stand in its pin's row, fixed from
+       the placement on.
+     - flow trials top-grt-13 to top-grt-15 (first-route overflow 207, 538
+       and 0)
 
 One minor finding was fixed as well. The top's 2.0% share of the IR budget
 could not be judged without a bump plan, so the plan now places bumps on M9,

@@ -1104,7 +1104,10 @@ cells and macros (*estimate*: the top's cells after the tree and 9 macros of
 and M6, with their supply pins on M6. They leave 89.4% of M6 and all of M7 to
 the top. The top routes on M1 to M7, and M8 and M9 carry its power
 mesh. West and east ports cross the slices on M6 and M7 to the spine, where
-their port buffers sit. Plain channels between slices are at most 10 um
+their port buffers sit. Each such port crosses its slice within one tile
+row of the top's global router, its port buffer in the pin's row: pins
+stand only in rows that no M6 strap touches, at most three in a row over a
+slice (design review R22). Plain channels between slices are at most 10 um
 wide.
 
 Sizing
