@@ -609,3 +609,50 @@ first attempt at the placement stage put cells at the spine's outermost x,
 which is not the end of every row segment, and the legalizer's checks failed
 on 133 overlaps with end caps (``DPL-0033``); the rows' ends and fixed cells
 are now read.
+
+The top on the clear tile rows (top-cts-16, top-route-4's global route, 3b06a31)
+-------------------------------------------------------------------------------
+
+The placement and tree stages ran again on 12 threads with the pins and
+port cells of the last section; the first attempt at the placement stopped
+on the end caps as written there. The placement's repair ended at setup WNS
+-162.2 ps and 7.27 ns of TNS on 178 endpoints (top-cts-13's placement, old
+RTL: -137.9 ps, 56.5 ns on 712). The tree stage read::
+
+    u_slice_ne/clk: registers at 404.6 ps against the target 401.9 ps
+    u_slice_nw/clk: registers at 400.9 ps against the target 401.9 ps
+    u_slice_se/clk: registers at 402.2 ps against the target 401.9 ps
+    u_slice_sw/clk: registers at 402.0 ps against the target 401.9 ps
+      free registers           3214  mean  393.5  min  376.8  max  408.9
+      gated registers          8542  mean  402.0  min  372.4  max  501.5
+    final | ... | -168.643 | -292147.8 | -20139.5 | 606 | u_egress.mem_wr_command\[14\]$_DFF_P_/D
+    [INFO RSZ-0032] Inserted 11156 hold buffers.
+
+Setup after the tree is far worse than top-cts-15's (-146.5 ps, 0.64 ns on
+the same RTL and slice views): 522 of the failing endpoints are the live-line
+table's eviction entries, reached from the snoop arbiter's 16 pool registers
+through about 940 ps of logic and buffered wire, and 22 are the egress
+command register, whose lookup-index registers the placement pulled 100 um
+north of their old place, towards the east edge's ``tracker_update`` pins.
+The east edge's 353 pins now take every other slot of 738 and so span the
+whole edge (6 to 242 um) where they stood between 61 and 188 um before,
+since the stride rule spreads a short edge as far as it can. Which of the
+placement's changes costs the eviction paths was not found.
+
+The global-route stage's first route had no overflow (149 s)::
+
+    Total          5603668       1952538           34.84%             0 /  0 /  0
+
+Its repairs on that route's parasitics took setup from 326 failing
+endpoints to WNS -88.7 ps and 5.54 ns on 205, and hold to +2.9 ps with 42
+buffers. The second whole route after them ended with 4 tiles over, all
+on M7 over the west slices (three ``snoop_rsp_data`` nets and one other),
+and its parasitics read setup WNS -241.2 ps (44.6 ns) and hold WNS
+-119.2 ps. The worst setup path runs from ``snoop_rsp_data[303]``'s port
+cell at the west edge to that port's original input buffer, which the
+placement left at (184.4, 133.7) um on the spine's east side, and back west
+to its register (299 ps and 214 ps in two buffers); the worst hold path is
+a merge-line clock column whose leaf net came out of the second route at
+47 fF and 369 ps of slew. The detailed route was started on this database
+to learn the north edge's behaviour and the route's time, not as a
+candidate for sign-off timing.
