@@ -206,9 +206,12 @@ puts [format "West and east pin slots: global-route tiles of %.3f um, %d and %d 
   [expr {$tile / double($dbu)}] [llength [dict get $slots west]] [llength [dict get $slots east]]]
 
 # PLACE
-# The groups of an edge stand centred on it, in order, with a gap between groups. A pin takes every
-# slot where the edge is crowded and up to every fourth where it has room, so the west and east buses
-# still gather around mid-height.
+# The groups of an edge stand centred on it, in order, with a gap between groups. On the north and
+# south edges a pin takes every slot where the edge is crowded and up to every fourth where it has
+# room. On the west and east edges, whose slots already stand at most three to a tile row, a pin takes
+# every slot, so that the buses gather around mid-height: spread to every other slot, the east edge's
+# 353 pins spanned the whole edge and drew the egress's lookup-index registers 100 um north
+# (top-cts-16).
 set group_gap 4
 set report [open $::env(REPORTS_DIR)/pin_order.txt w]
 dict for {edge groups} $edges {
@@ -216,7 +219,7 @@ dict for {edge groups} $edges {
   set count 0
   foreach {group names} $groups { incr count [llength $names] }
   set needed [expr {$count + $group_gap * ([llength $groups] / 2 - 1)}]
-  set stride [expr {min(4, [llength $free] / $needed)}]
+  set stride [expr {$edge in {west east} ? 1 : min(4, [llength $free] / $needed)}]
   if {$stride < 1} { error "$edge edge holds [llength $free] pin slots for $needed" }
   set slot [expr {([llength $free] - $stride * $needed) / 2}]
   puts $report "$edge edge, [expr {$edge in {north south} ? {west to east} : {south to north}}], $count pins in [llength $free] slots, $stride apart"

@@ -128,6 +128,7 @@ proc align_port_cells {block} {
   }
   puts [format "Port rows: %d cells of %d west and east port nets FIRM in their pins' tile rows (tiles of %.3f um)" \
     $aligned $nets [expr {$tile / double([$block getDbUnitsPerMicron])}]]
+  port_chain_buffers $block
   return $aligned
 }
 
@@ -144,4 +145,33 @@ proc port_row_misses {block} {
     }
   }
   return $misses
+}
+
+# BUFFERS BEHIND THE PORT CELLS
+# The placement's repair puts a buffer at the pin end of a long port net, and that buffer becomes the
+# net's port cell, while the port's first buffer stays where the global placement put it. In
+# top-route-4 that left snoop_rsp_data[303]'s first buffer on the spine's east side, 63 um from its
+# port cell and its load, and the path ran there and back (-241 ps). A buffer or inverter that a port
+# cell alone drives, or that alone drives a port cell, is moved onto the port cell for the legalizer
+# to settle nearby.
+proc port_chain_buffers {block} {
+  set moved 0
+  foreach item [port_row_cells $block] {
+    foreach cell [lindex $item 3] {
+      lassign [$cell getLocation] x y
+      foreach iterm [$cell getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isDoNotTouch] || [$net getSigType] in {POWER GROUND CLOCK}} continue
+        set others {}
+        foreach other [$net getITerms] { if {[$other getInst] ne $cell} { lappend others $other } }
+        if {[llength $others] != 1 || [llength [$net getBTerms]]} continue
+        set inst [[lindex $others 0] getInst]
+        if {[$inst isFixed] || [$inst isDoNotTouch] || ![regexp {^(BUF|INV)x} [[$inst getMaster] getName]]} continue
+        $inst setLocation $x $y
+        incr moved
+      }
+    }
+  }
+  puts "Port rows: $moved buffers behind or ahead of port cells moved onto them"
+  return $moved
 }
