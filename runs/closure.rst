@@ -654,5 +654,30 @@ placement left at (184.4, 133.7) um on the spine's east side, and back west
 to its register (299 ps and 214 ps in two buffers); the worst hold path is
 a merge-line clock column whose leaf net came out of the second route at
 47 fF and 369 ps of slew. The detailed route was started on this database
-to learn the north edge's behaviour and the route's time, not as a
-candidate for sign-off timing.
+and stopped in its first round, once the placement trial below showed the
+cause.
+
+The buffers behind the port cells (top-place-12, trial)
+-------------------------------------------------------
+
+Of the 705 loads of west and east input port cells in top-route-4's
+database, 407 stood more than 20 um from their port cell. The placement's
+repair puts a buffer at the pin end of a long port net, which then becomes
+the net's port cell and is stood in the pin's row, while the port's own
+first buffer stays where the global placement left it, as for
+``snoop_rsp_data[303]`` above. ``port_rows.tcl`` now also moves onto the
+port cell, for the legalizer to settle, each buffer or inverter that a port
+cell alone drives or that alone drives a port cell, and the west and east
+pins take every slot, so that the east edge's groups stand between 68 and
+178 um again. The placement stage ran with both on a copy of the build in a
+second checkout (3 threads)::
+
+    Port rows: 927 cells of 927 west and east port nets FIRM in their pins' tile rows (tiles of 0.570 um)
+    Port rows: 581 buffers behind or ahead of port cells moved onto them
+    worst slack max 12.98
+    tns max 0.00
+
+against -171.6 ps and 8.49 ns after top-cts-16's placement, whose repair
+had worked on 788 failing endpoints for 215 s; here it found none to work
+on. The top was built again from the placement on 12 threads with this
+change (top-route-5).

@@ -555,12 +555,45 @@ core.
      - :doc:`closure`
    * - top-grt-15
      - ``bowerbird``
-     - the commit of this row
+     - 4669975
      - as top-grt-14, at most three pins a tile row over a slice (``trial_port_rows.tcl``)
      - not run
      - not run
      - not run
      - 0
+     - not run
+     - 81,102
+     - :doc:`closure`
+   * - top-cts-16
+     - ``bowerbird``
+     - 3b06a31
+     - clock tree with the west and east ports in clear tile rows
+     - -168.6
+     - -20,140
+     - -6.3
+     - not run
+     - not run
+     - 81,102
+     - :doc:`closure`
+   * - top-route-4
+     - ``bowerbird``
+     - 3b06a31
+     - global route of top-cts-16 (first route 0, second 4 tiles over); detailed route stopped in its first round
+     - -241.2 (-88.7 before the second route)
+     - -44,643
+     - -119.2
+     - 4
+     - not run
+     - 81,102
+     - :doc:`closure`
+   * - top-place-12
+     - ``bowerbird``
+     - 2352f1c
+     - placement with the buffers behind the port cells moved onto them (trial, 3 threads)
+     - +13.0
+     - 0
+     - not run
+     - not run
      - not run
      - 81,102
      - :doc:`closure`
