@@ -66,6 +66,12 @@ top-eco: top-route
 top-final: top-eco
 	$(call run_stage,TOP,final,$(TOP_ORFS) do-finish do-gds,results/6_final.gds)
 
+# TRIAL: the final stage on a copy of the build whose route has not been through the eco stage, for
+# figures while the eco stage runs; outside the stages. Point TOP_WORK at the copy.
+.PHONY: top-final-trial
+top-final-trial:
+	$(TOP_ORFS) do-finish do-gds
+
 # The slice's abstract comes from its own flow.
 $(TOP_SLICE_FILES):
 	$(MAKE) slice-abstract
