@@ -21,6 +21,7 @@ foreach inst [$block getInsts] { dict set placed [$inst getName] [$inst getLocat
 source $::env(TOP_FLOW)/port_rows.tcl
 set misses [port_row_misses $block]
 if {$misses} { error "Global-route repair: $misses port cells stand outside their pins' tile rows" }
+source $::env(FLOW_COMMON)/dont_touch_loads.tcl
 
 repair_design_helper
 repair_timing_helper -max_buffer_percent 40

@@ -15,6 +15,7 @@ foreach inst [$block getInsts] {
 # router's bookkeeping on its first edit.
 remove_fillers
 global_route -start_incremental -allow_congestion
+source $::env(FLOW_COMMON)/dont_touch_loads.tcl
 if {$slew > 0} { repair_design -verbose }
 if {$hold < $eco_hold_margin} {
   repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin -verbose
