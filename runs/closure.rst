@@ -681,3 +681,61 @@ against -171.6 ps and 8.49 ns after top-cts-16's placement, whose repair
 had worked on 788 failing endpoints for 215 s; here it found none to work
 on. The top was built again from the placement on 12 threads with this
 change (top-route-5).
+
+The top on 12 threads with the buffers moved (top-cts-17, 2352f1c)
+------------------------------------------------------------------
+
+The placement stage on 12 threads gave the trial's figures to the digit
+(setup +12.98 ps, TNS 0). The tree stage read::
+
+    u_slice_ne/clk: registers at 405.2 ps against the target 403.9 ps
+    u_slice_nw/clk: registers at 405.3 ps against the target 403.9 ps
+    u_slice_se/clk: registers at 403.9 ps against the target 403.9 ps
+    u_slice_sw/clk: registers at 403.7 ps against the target 403.9 ps
+      free registers           3214  mean  397.4  min  380.4  max  410.4
+      gated registers          8542  mean  399.3  min  379.2  max  462.0
+    [INFO RSZ-0094] Found 4 endpoints with setup violations.
+    final | ... |    4.135 | ... |        0.0 |      0 | u_live_line_table.eviction_entry\[10\].u_gate.u_cell/ENA
+    [INFO RSZ-0032] Inserted 11536 hold buffers.
+    worst slack max 1.92
+    worst slack min -12.77
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree stage at SS, placement parasitics
+     - top-cts-15
+     - top-cts-16
+     - top-cts-17
+   * - Setup WNS / TNS after the repair
+     - -146.5 ps / -0.64 ns
+     - -168.6 ps / -20.1 ns
+     - +1.9 ps / 0
+   * - Hold WNS after the repair, hold buffers
+     - -3.0 ps, 11,213
+     - -6.3 ps, 11,156
+     - -12.8 ps, 11,536
+   * - Slice registers against the target
+     - -2.9 to +1.3 ps
+     - -1.0 to +2.7 ps
+     - -0.2 to +1.4 ps
+   * - Free / gated registers, mean (gated max)
+     - 393.0 / 400.0 ps (518.7)
+     - 393.5 / 402.0 ps (501.5)
+     - 397.4 / 399.3 ps (462.0)
+
+The ready outputs, which top-cts-15 missed by up to 146.5 ps, now meet
+their budgets after the tree: their cones had run through port buffers
+that the placement had left far from their ports. The tree's free and
+gated registers stand 2 ps apart on average.
+
+The global-route stage then stopped in its first repair::
+
+    [WARNING ODB-1211] InsertBufferBeforeLoads: Load pin 'output3901/A' is dont_touch. Cannot insert a buffer.
+    [ERROR RSZ-3006] Failed to insert buffer before loads for net _01447_
+
+The resizer splits a net's loads with a buffer and does not skip a
+dont-touch load. The nets into dont-touch cells (the output port cells) are
+now dont-touch too before the repairs of the global-route and ECO stages
+(``flow/common/dont_touch_loads.tcl``), and the stage ran again from the
+tree's database.

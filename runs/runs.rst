@@ -597,6 +597,17 @@ core.
      - not run
      - 81,102
      - :doc:`closure`
+   * - top-cts-17
+     - ``bowerbird``
+     - 2352f1c
+     - placement and clock tree with the buffers behind the port cells moved onto them
+     - +1.9
+     - 0
+     - -12.8
+     - not run
+     - not run
+     - 81,102
+     - :doc:`closure`
    * - top-cts-gates-1
      - ``bowerbird``
      - ec59af7 (branch ``clock-gate-split``)
