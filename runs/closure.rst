@@ -739,3 +739,31 @@ dont-touch load. The nets into dont-touch cells (the output port cells) are
 now dont-touch too before the repairs of the global-route and ECO stages
 (``flow/common/dont_touch_loads.tcl``), and the stage ran again from the
 tree's database.
+
+Global route of top-cts-17 (top-route-5)
+-----------------------------------------
+
+The stage's first route again ended without overflow, in 69 s, at 27.2%
+of the routing resources against 34.8% on top-cts-16's placement::
+
+    Total          5603008       1521002           27.15%             0 /  0 /  0
+
+Its repairs on that route's parasitics met setup with one buffer and two
+sized cells (5 endpoints, to +0.96 ps) and hold with 15 buffers (1,270
+endpoints under the 10 ps margin, to +6.8 ps). The whole second route that
+followed then did not converge: 257 tiles over after its first five
+rounds and still 249 after 55 (on ``pass_in``, ``snoop_rsp_data`` and
+``mesh_req_data``, mostly M7 over the west slices, where it has no capacity
+in the strap rows), and the stage was stopped at 06:27 with the route
+still running. The repairs now run inside an incremental route of the first
+route, with every unchanged cell locked while the legalizer runs
+(``grt_repair.tcl``, 5d7247a). The stage ran again from the tree's
+database::
+
+    Global-route repair: 1174 cells added, resized or moved, on 2273 nets
+    worst slack max 0.96
+    worst slack min 6.82
+    tns max 0.00
+
+The incremental route of those nets gave no overflow warning and wrote no
+congestion report. The detailed route started from this database.

@@ -608,6 +608,17 @@ core.
      - not run
      - 81,102
      - :doc:`closure`
+   * - top-route-5
+     - ``bowerbird``
+     - 5d7247a
+     - global route of top-cts-17 with the repairs inside an incremental route
+     - +1.0
+     - 0
+     - +6.8
+     - 0
+     - running
+     - 81,102
+     - :doc:`closure`
    * - top-cts-gates-1
      - ``bowerbird``
      - ec59af7 (branch ``clock-gate-split``)
