@@ -52,50 +52,47 @@ after the timing repair. The margins are thin: setup +0.6 ps at SS, port
 register skew 45.6 of 50 ps and the worst slew 304 of 320 ps
 (`runs/slice_route.rst`).
 
-The top is routed to GDS on the views of the slice before that change
-(slice-route-5; run top-route-2, from an empty build folder through every
-stage, `runs/top_route.rst`), with the global
-route's congestion cured as the design review's R10 asks (no overflow after
-four rounds, `runs/top_global_route.rst`). Its detailed route stops after ten
-rounds and left 152 violations, all in the spine. Its whole sign-off run is
-open on setup (-51.2 ps at SS), an output budget (-18.5 ps), hold (-24.9 ps
-at FF), slew (25 pins over 320 ps), the capped route's violations and the 22
-shorts that they make, three deck rules at the same places, and the supply
-drop at the bumps (3.1% and 3.6% against 2%); each stands in
-`signoff/pending`. Flat timing and the port budgets ran on both levels'
+The last top routed to GDS is top-route-2 (on the views of slice-route-5,
+`runs/top_route.rst`); its detailed route stopped after ten rounds with 152
+violations in the spine, and its whole sign-off run is open on setup
+(-51.2 ps at SS), an output budget (-18.5 ps), hold (-24.9 ps at FF), slew
+(25 pins over 320 ps), the capped route's violations and the 22 shorts that
+they make, three deck rules at the same places, and the supply drop at the
+bumps (3.1% and 3.6% against 2%); each stands in `signoff/pending` with
+those figures. Flat timing and the port budgets ran on both levels'
 extracted parasitics (below).
 
-![Routed top](runs/bowerbird_route.png)
+![Routed top, top-route-2](runs/bowerbird_route.png)
+
+The current top flow (top-cts-17 and top-route-5, `runs/closure.rst`) is
+built on slice-route-9's views through the global route:
+
+- the west and east ports cross the slices in the global router's clear
+  tile rows (design review R22): pins only in rows that no slice M6 strap
+  touches, at most three a row over a slice, each port net's cells FIRM and
+  dont-touch in its pin's row, and the buffer behind each port cell moved
+  onto it. The first global route has no overflow (207 tiles over before,
+  top-grt-13), and the placement's setup repair finds nothing to do
+  (+13.0 ps, against -171.6 ps and 8.49 ns with the port buffers left where
+  the global placement put them, top-cts-16);
+- the tree stage ends at setup +1.9 ps with TNS 0 and hold -12.8 ps
+  (11,536 hold buffers), against -146.5 ps and 0.64 ns in top-cts-15; the
+  ready outputs (`tracker_update_ready`, `mesh_req_ready`) meet their
+  budgets there; free and gated registers arrive at 397.4 and 399.3 ps on
+  average, and each slice's registers within -0.2 to +1.4 ps of the target
+  on placement parasitics;
+- the repairs after the global route run inside an incremental route of the
+  first route with unchanged cells locked, since a whole second route after
+  them did not converge (top-route-5's first attempt); on the global route's
+  parasitics setup ends at +0.96 ps and hold at +6.8 ps, with no overflow;
+- the detailed route, the ECO stage, the final stage and the sign-off run
+  on this flow had not ended when this was written.
 
 Open, besides the misses in `signoff/pending`:
 
-- the top's clock structure: with one clock gate for each bank of at most
-  64 registers (design review R21) the tree stage ends at setup TNS
-  -0.64 ns, against -46.0 ns with the five large gates (top-cts-15 and
-  top-cts-13, `runs/closure.rst`), and the gate enables no longer fail; the
-  balance still pads the free registers toward the gated ones (1,207
-  buffers, gated registers up to 519 ps against a 402 ps target) and leaves
-  11,213 hold buffers to the repair;
-- the ready outputs (`tracker_update_ready`, `mesh_req_ready`) depend on the
-  ingress beat registers through the update router's beat match and on
-  `rst_n`, and miss their output budgets by up to 146.5 ps on the current
-  tree (top-cts-15); a shorter cone there was not attempted;
-- the top's global route: its model gives M7 no capacity on the rows of the
-  slices' M6 straps, so `snoop_rsp_data` nets that step one row over a west
-  slice overflow there (208 gcells in top-route-3's first route, every port
-  cell within 1 um of its pin's height); with overflow allowed, the repairs
-  on the global route's parasitics then met those nets' detours (setup
-  -783 ps), so the overflow has to go at its cause before the repairs and
-  the second route can be judged; no detailed
-  route exists on the current flow;
-- the slices' clocks in the top: each slice's pin now takes a tree net and
-  one or two buffers of a measured drive, the first at the tree net's driver,
-  which put every slice's registers within 3 ps of the target on placement
-  parasitics and the tree 9 ps ahead of it (top-cts-15); the routed figure
-  and `make port-budgets` on it wait for a routed top;
-- the top's detailed route runs to the router's own end, and the north
-  edge's patch of violations (top-route-2) has no fix of its own: padding the
-  port cells there crashed the legalizer (top-place-11);
+- the top's detailed route on the current flow, and with it the north
+  edge's patch of violations that top-route-2 left (padding the port cells
+  there crashed the legalizer, top-place-11);
 - the ECO on the routed database is a stage of the top (`flow/common/eco.tcl`,
   before the final stage): it times the route on extracted parasitics and
   repairs only what misses its margins. Its detailed route after the edits
@@ -152,7 +149,7 @@ Open, besides the misses in `signoff/pending`:
 | Static IR drop | 1.0% in the slice, 2.0% in the top | slice: sign-off `ir` passes; top 3.12% on VDD and 3.60% on VSS at the bump feed points; every macro in BIST at once: slice 0.96% on VDD and 0.89% on VSS (estimate), top not run | slice-route-6, top-route-2 sign-off runs; `make bist-ir` on the routed slice |
 | Mutants caught | 26 of 30, and 14 of 20 in control logic | slice 29 and 20; top 28 and 20 (the three survivors change no port; they are listed above) | CI function checks, commit cb88742 |
 | Coverage | 90% of lines and branches | top 99.8% and 99.3%; slice 99.5% and 98.8% | `signoff run --only coverage`, commit cb88742 |
-| Top spine wire cut | no global-route overflow | 0 overflows after four rounds on the clocked top, with port cells at their pins' heights and no M6 or M7 capacity held back | top-grt-7, top-route-2 |
+| Top spine wire cut | no global-route overflow | 0 on the clocked top's first route (69 s) and after the repairs' incremental route, with the west and east ports in the router's clear tile rows | top-route-5 |
 | Slice size | 23,000 cells planned | 28,381 cells at synthesis | slice-route-6 |
 | Die area (goal) | slice at most 14,114 um2, die at most 82,361 um2 | slice 14,113.4 um2, die 82,360.9 um2 | slice-route-9 sign-off run (goals pass); top-route-2 |
 | Top size | 18,000 cells planned | 38,631 cells at synthesis; 60,146 placed cells routed, taps, fill and macros aside | top-route-2 |
