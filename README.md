@@ -12,14 +12,18 @@ writes the lines to the channel's memory controller. It runs on the channel's
 register files), egress, completions, the APB registers, memory BIST and the
 pass-through of the I/O stack's inbound channel.
 
-![Placed top](runs/bowerbird_place.png)
+![Top after the global route](runs/bowerbird_grt.png)
 
-The picture is the placed top (run top-place-6): the four slices stand in
-the corners, the east pair mirrored so that every slice's pins face the
-90 um spine, and the nine write-buffer register files stand in two columns at
-mid-height of the spine. The routed slice on the frozen RTL is in
-`runs/snoop_slice_route.png` (run slice-route-6) and the placed slice in
-`runs/snoop_slice_place.png`.
+The picture is the top after its global route (run top-route-5, commit
+5d7247a; `make top-picture TOP_PICTURE_SOURCE=5_1_grt`): the four slices
+stand in the corners, the east pair mirrored so that every slice's pins
+face the 90 um spine, and the nine write-buffer register files stand in two
+columns at mid-height of the spine. The west pins (blue, left) stand only in
+the global router's tile rows that no slice strap touches, the east pins
+around mid-height, and the north and south pins (red) over the spine. The
+placed top of run top-place-6 is in `runs/bowerbird_place.png`, the routed
+slice on the frozen RTL in `runs/snoop_slice_route.png` (run slice-route-6)
+and the placed slice in `runs/snoop_slice_place.png`.
 
 ## Status
 
