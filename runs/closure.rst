@@ -766,4 +766,48 @@ database::
     tns max 0.00
 
 The incremental route of those nets gave no overflow warning and wrote no
-congestion report. The detailed route started from this database.
+congestion report. The detailed route started from this database (06:39,
+12 threads) and had not ended when this record was written (09:32, ten
+rounds done), so no routed top, ECO stage, final stage or sign-off run
+exists on this flow yet. Its violations by round:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+     - 8
+     - 9
+   * - Violations
+     - 29,018
+     - 8,113
+     - 7,545
+     - 3,274
+     - 2,298
+     - 1,988
+     - 1,811
+     - 1,684
+     - 1,604
+     - 1,350
+
+Rounds 0 and 1 took about 35 and 43 minutes, the later ones 7 to 20.
+top-route-2's route stood at 229 after its ninth round; this one falls
+more slowly. After round 9 the violations are spread over M2 to M5
+(shorts 127, 104, 78 and 23 on M2 to M5, end-of-line keep-out 117, 111,
+219 and 72, cut spacing 58 on V3 and 38 on V4), which points at pin access
+in crowded rows rather than at one patch; where they stand was not read,
+since the router writes its report only at its end::
+
+    Viol/Layer          M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+    CutSpcTbl            0      0      0     58      0     38      0      9      0      4      0
+    EOL                 31      0     28      0     43      0     14      0      5      0      3
+    Metal Spacing       34      0     87      0     31      0     17      0      7      0      3
+    Short              127     15    104      4     78      3     23      1     18      0      2
+    eolKeepOut         117      0    111      0    219      0     72      0     33      0      9
