@@ -767,8 +767,8 @@ database::
 
 The incremental route of those nets gave no overflow warning and wrote no
 congestion report. The detailed route started from this database (06:39,
-12 threads) and had not ended when this record was written (09:32, ten
-rounds done), so no routed top, ECO stage, final stage or sign-off run
+12 threads) and had not ended when this record was written (09:43,
+eleven rounds done), so no routed top, ECO stage, final stage or sign-off run
 exists on this flow yet. Its violations by round:
 
 .. list-table::
@@ -785,6 +785,7 @@ exists on this flow yet. Its violations by round:
      - 7
      - 8
      - 9
+     - 10
    * - Violations
      - 29,018
      - 8,113
@@ -796,6 +797,7 @@ exists on this flow yet. Its violations by round:
      - 1,684
      - 1,604
      - 1,350
+     - 1,033
 
 Rounds 0 and 1 took about 35 and 43 minutes, the later ones 7 to 20.
 top-route-2's route stood at 229 after its ninth round; this one falls

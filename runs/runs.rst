@@ -616,7 +616,7 @@ core.
      - 0
      - +6.8
      - 0
-     - 1,350 after round 9 (route not ended)
+     - 1,033 after round 10 (route not ended)
      - 81,102
      - :doc:`closure`
    * - top-cts-gates-1

@@ -90,7 +90,7 @@ built on slice-route-9's views through the global route:
   them did not converge (top-route-5's first attempt); on the global route's
   parasitics setup ends at +0.96 ps and hold at +6.8 ps, with no overflow;
 - the detailed route on this flow had not ended when this was written: it
-  stood at 1,350 violations after ten rounds (29,018 after the first), spread
+  stood at 1,033 violations after eleven rounds (29,018 after the first), spread
   over M2 to M5 rather than in one patch, and falls more slowly than
   top-route-2's did; the ECO stage, the final stage and the sign-off run
   have not run on it.
