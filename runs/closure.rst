@@ -813,3 +813,18 @@ since the router writes its report only at its end::
     Metal Spacing       34      0     87      0     31      0     17      0      7      0      3
     Short              127     15    104      4     78      3     23      1     18      0      2
     eolKeepOut         117      0    111      0    219      0     72      0     33      0      9
+
+Slice rebuilt a third time (slice-route-10)
+-------------------------------------------
+
+The build folder was empty again, so the slice was built from its sources at
+commit 053b4b5 on 3 threads, 52 minutes to its views (synthesis 37 s, the
+tree 2:52, the global route 5:30, the detailed route 38:18 in five rounds
+to 0 violations). The views' clock latency (mean 183.6 ps, 172.9 to
+232.1 ps at SS) and the whole sign-off run equal slice-route-9's to the
+digit; the record check, which slice-route-9 did not apply, now compares
+the run's figures with runs/signoff.csv and passes::
+
+    SIGNOFF PASS snoop_slice: 29 passed; not applicable: frozen, antenna,
+    rebuilt, levels, faults
+    setup_slack_ns=0.000565 hold_slack_ns=0.015112

@@ -619,6 +619,17 @@ core.
      - 1,033 after round 10 (route not ended)
      - 81,102
      - :doc:`closure`
+   * - slice-route-10
+     - ``snoop_slice``
+     - 053b4b5
+     - GDS and views from an empty build (3 threads, 52 minutes); whole sign-off run, SIGNOFF PASS (29 passed), figures equal to slice-route-9's
+     - +0.6 (sign-off)
+     - 0
+     - +15.1 (sign-off, FF)
+     - 0
+     - 0 (router)
+     - 13,998
+     - :doc:`closure`
    * - top-cts-gates-1
      - ``bowerbird``
      - ec59af7 (branch ``clock-gate-split``)
