@@ -77,8 +77,11 @@ export REGFILE_CHANNEL = 20
 export PLACE_DENSITY = 0.45
 
 # Cell density in the fences of the two pass-through stages, and their distance from the edge in um.
+# The strip between the north edge and its fence takes the port buffers of the north inputs and their
+# hold buffers, which the fence keeps out: 5.4 um left its rows full (cell area 100% of the free
+# area in 5 um bins along the whole edge after the tree, top-route-6, flow/bowerbird/density_report.tcl).
 export PASS_FENCE_DENSITY = 0.3
-export PASS_FENCE_OFFSET = 5.4
+export PASS_FENCE_OFFSET = 8.1
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_FLOW)/place.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_COMMON)/scan_stitch.tcl
 # Flops a chain: planned, and the most allowed.
@@ -122,7 +125,7 @@ export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/pre_grt.tcl
 # there (ANT-0002), and sign-off's antenna check reads the routed top.
 export SKIP_ANTENNA_REPAIR = 1
 # The flow's repairs after the global route leave an incremental route that has not ended within 45
-# minutes (top-grt-8, top-grt-9). grt_repair.tcl repairs and then routes the whole design again.
+# minutes (top-grt-8, top-grt-9). grt_repair.tcl repairs inside an incremental route of its own.
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/grt_repair.tcl
 

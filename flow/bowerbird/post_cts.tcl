@@ -24,7 +24,17 @@ estimate_parasitics -placement
 # The resizer's default cap on new buffers (a fifth of the design's cells) stopped hold repair at 10,641
 # buffers with endpoints left (RSZ-0060). Of the endpoints under the margin in a trial tree, 5,054 were
 # scan shift paths (QN to the next SI), 1,218 inputs held from the mean clock arrival, and 842 others.
-repair_timing_helper -max_buffer_percent 40
+#
+# Setup is repaired first and hold after it, with the platform's hold buffers HB1xp67 to HB4xp67
+# usable for the hold repair alone: with BUFx2 as its only delay cell the repair put 12,707 buffers
+# into the top (top-route-6), 2,816 of them in the 6 um strip along the north edge between the
+# mesh and pass-through inputs and their registers, which filled that strip's rows to the last site.
+# The resizer takes the buffer with the most hold delay per area (RepairHold::findHoldBuffer).
+repair_timing_helper -setup -max_buffer_percent 40
+set hold_cells [get_lib_cells */HB*xp67_ASAP7_75t_L]
+unset_dont_use $hold_cells
+repair_timing_helper -hold -max_buffer_percent 40
+set_dont_use $hold_cells
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
