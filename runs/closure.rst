@@ -828,3 +828,86 @@ the run's figures with runs/signoff.csv and passes::
     SIGNOFF PASS snoop_slice: 29 passed; not applicable: frozen, antenna,
     rebuilt, levels, faults
     setup_slack_ns=0.000565 hold_slack_ns=0.015112
+
+The top again from an empty build (top-route-6, 053b4b5)
+--------------------------------------------------------
+
+On slice-route-10's views, which equal slice-route-9's to the byte in
+timing, the top was built from synthesis on 12 threads: synthesis to the
+end of the global route took 45 minutes (the tree stage 23.6, the global
+route 9.7), and every figure of the placement, the tree and the global
+route equals top-cts-17's and top-route-5's to the digit (placement setup
++12.98 ps, 11,536 hold buffers, tree setup +1.92 ps and hold -12.77 ps,
+global-route repair 1,174 cells, setup +0.96 ps and hold +6.82 ps, no
+overflow at 27.15% of the resources). The detailed route's first round
+again ended at 29,018 violations, now in 24 minutes on an otherwise idle
+machine. It was stopped in its second round for the change below.
+
+The spine's density (flow/bowerbird/density_report.tcl, cell area against
+the free area of 5 um bins) on that global route's database read 100 to
+106% in every bin of the strip along the north edge, and 60 to 99% in the
+row of bins below it, where the rest of the spine stands mostly at 30 to
+70%::
+
+    Density: map of the spine (north up, west left)
+       246.08  7XXXXXXXX79XXXXXX7
+       241.08  677589988649998766
+       236.08  6333998763469X5535
+       231.08  533498743534572345
+    Density: 12707 hold buffers (cells named hold*), by their first load
+      hold buffer            4677
+      other cell             1570
+      register D             1395
+      scan input SI          5065
+
+In the 6 um strip above y = 243 um stood 2,816 hold buffers (205 um2)
+next to 672 input port buffers, in the room that the pass-through fence
+(5.4 um from the edge) leaves for the north ports' cells; 1,014 more stood
+in the 5.4 um below it. All 12,707 hold buffers were BUFx2, and 4,677 of
+them fed another hold buffer: chains of two to four on each input held
+from the mean clock arrival and on the scan shift paths. The platform's
+hold cells HB1xp67 to HB4xp67 are kept out by its dont-use pattern
+``*xp*``, which bars the weak drives.
+
+Hold cells for the hold repair (top-cts-18, trial, 3 threads)
+-------------------------------------------------------------
+
+``post_cts.tcl`` now repairs setup first and then hold, with the four
+HB cells usable for the hold repair alone; the resizer picks the buffer
+with the most hold delay per area, HB4xp67. The tree stage ran on a copy
+of top-route-6's placement::
+
+    [INFO RSZ-0046] Found 6692 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 6967 hold buffers.
+    worst slack max 2.27
+    worst slack min -3.07
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree stage at SS and FF, placement parasitics
+     - top-route-6 (BUFx2)
+     - top-cts-18 (HB4xp67)
+   * - Hold buffers
+     - 11,536
+     - 6,967
+   * - Hold buffers feeding another hold buffer (after the global route)
+     - 4,677
+     - 62 (after the tree)
+   * - Setup WNS after the repairs
+     - +1.92 ps
+     - +2.27 ps
+   * - Hold WNS after the repairs
+     - -12.77 ps
+     - -3.07 ps
+   * - Hold buffers in the north strip (y > 243 um), their area
+     - 2,816, 205.3 um2
+     - 1,732, 176.8 um2
+
+The north strip stays full (its bins at 90 to 100% and more), since an
+HB4xp67 takes 0.10 um2 where a BUFx2 takes 0.07: 687 of the hold cells
+feed the pass-through registers and 1,297 the north inputs' other
+registers, and the fence keeps them all to the strip. The fence now stands
+8.1 um from the edge (``PASS_FENCE_OFFSET``), which gives that strip half as
+much room again, and the top was built from the placement with both
+changes (top-route-7).
