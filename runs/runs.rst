@@ -630,6 +630,28 @@ core.
      - 0 (router)
      - 13,998
      - :doc:`closure`
+   * - top-route-6
+     - ``bowerbird``
+     - 053b4b5
+     - the top from an empty build on slice-route-10's views (12 threads), equal to top-cts-17 and top-route-5 to the digit; detailed route stopped in its second round (29,018 after the first)
+     - +0.96 (global route)
+     - 0
+     - +6.8
+     - 0
+     - 29,018 after round 0 (stopped)
+     - 81,102
+     - :doc:`closure`
+   * - top-cts-18
+     - ``bowerbird``
+     - 88547d2
+     - tree-stage trial on top-route-6's placement (3 threads): hold repair after setup repair, with the HB hold cells (6,967 HB4xp67 for 11,536 BUFx2)
+     - +2.3
+     - 0
+     - -3.1
+     - not run
+     - not run
+     - 81,102
+     - :doc:`closure`
    * - top-cts-gates-1
      - ``bowerbird``
      - ec59af7 (branch ``clock-gate-split``)
