@@ -643,7 +643,7 @@ core.
      - :doc:`closure`
    * - top-cts-18
      - ``bowerbird``
-     - 88547d2
+     - 053b4b5 with 88547d2's post_cts.tcl
      - tree-stage trial on top-route-6's placement (3 threads): hold repair after setup repair, with the HB hold cells (6,967 HB4xp67 for 11,536 BUFx2)
      - +2.3
      - 0
