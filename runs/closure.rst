@@ -911,3 +911,37 @@ registers, and the fence keeps them all to the strip. The fence now stands
 8.1 um from the edge (``PASS_FENCE_OFFSET``), which gives that strip half as
 much room again, and the top was built from the placement with both
 changes (top-route-7).
+
+The top with hold cells and a deeper north strip (top-route-7, 88547d2)
+-----------------------------------------------------------------------
+
+The top was built again from the placement on 12 threads with both
+changes. The placement's repair ended at setup +24.9 ps, TNS 0 (+13.0 ps
+in top-route-6). The tree stage (27.6 minutes) read::
+
+    u_slice_ne/clk: registers at 401.5 ps against the target 400.8 ps
+    u_slice_nw/clk: registers at 400.2 ps against the target 400.8 ps
+    u_slice_se/clk: registers at 400.4 ps against the target 400.8 ps
+    u_slice_sw/clk: registers at 400.1 ps against the target 400.8 ps
+      free registers           3214  mean  394.4  min  375.8  max  409.8
+      gated registers          8542  mean  394.8  min  373.3  max  449.9
+    [INFO RSZ-0046] Found 5742 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 6443 hold buffers.
+    worst slack max -2.11
+    worst slack min -2.40
+
+The deeper strip did not empty the north edge: on the tree's database its
+bins still read 90 to 103%, four bins at 100% and more against fifteen,
+since the port buffers and their hold cells stand as near their pins as
+the legalizer finds room::
+
+       246.08  3XX97999968X9X9982
+       241.08  299968796648868975
+       236.08  565357675546597543
+
+The first global route had no overflow at 25.56% of the resources (27.15%
+in top-route-6). Its repairs found 4 setup and 548 hold endpoints and
+ended at setup -2.65 ps (TNS -4.5 ps) and hold +9.77 ps, with 640 BUFx2
+hold buffers, since that stage's hold repair still has only the BUFx2.
+The detailed route's first round ended at 21,919 violations in 23 minutes,
+against 29,018 in top-route-6.
