@@ -945,3 +945,37 @@ ended at setup -2.65 ps (TNS -4.5 ps) and hold +9.77 ps, with 640 BUFx2
 hold buffers, since that stage's hold repair still has only the BUFx2.
 The detailed route's first round ended at 21,919 violations in 23 minutes,
 against 29,018 in top-route-6.
+
+The following rounds fell much faster than top-route-6's and
+top-route-5's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+   * - top-route-7
+     - 21,919
+     - 3,197
+     - 2,253
+     - 89
+     - 10
+     - 10
+   * - top-route-5
+     - 29,018
+     - 8,113
+     - 7,545
+     - 3,274
+     - 2,298
+     - 1,988
+
+The router's report after round 5 (``5_route_drc.rpt-5.rpt``) lists the
+ten: eight metal-spacing violations on M2 and M3, seven of them between a
+signal or clock net and a VSS rail, in the south and middle of the spine
+(x = 131 to 196 um, y = 5 to 112 um), and an end-of-line pair at one of
+them; none at the north edge.
