@@ -30,7 +30,8 @@ and the placed slice in `runs/snoop_slice_place.png`.
 The slice, `snoop_slice`, is **signed off** (`SIGNOFF PASS`, 28 passed, run
 slice-route-9, which rebuilt slice-route-6 from an empty build folder on the
 flow that both levels share and gave the same figures to the bit,
-`runs/closure.rst`). The top, and so the design, is **not signed off**.
+`runs/closure.rst`; slice-route-10 built it once more from an empty folder,
+52 minutes on 3 threads, and passed with the same figures, 29 checks). The top, and so the design, is **not signed off**.
 Each level's flow runs on a thread count pinned in its own flow file (the
 slice on 3, the run that the figures come from; the top on 12), since the
 detailed route's result depends on it.
@@ -68,38 +69,37 @@ extracted parasitics (below).
 
 ![Routed top, top-route-2](runs/bowerbird_route.png)
 
-The current top flow (top-cts-17 and top-route-5, `runs/closure.rst`) is
-built on slice-route-9's views through the global route:
+The current top flow (top-route-7, commit 88547d2, `runs/closure.rst`) is
+built on slice-route-10's views and routed to zero violations:
 
 - the west and east ports cross the slices in the global router's clear
   tile rows (design review R22): pins only in rows that no slice M6 strap
   touches, at most three a row over a slice, each port net's cells FIRM and
   dont-touch in its pin's row, and the buffer behind each port cell moved
-  onto it. The first global route has no overflow (207 tiles over before,
-  top-grt-13), and the placement's setup repair finds nothing to do
-  (+13.0 ps, against -171.6 ps and 8.49 ns with the port buffers left where
-  the global placement put them, top-cts-16);
-- the tree stage ends at setup +1.9 ps with TNS 0 and hold -12.8 ps
-  (11,536 hold buffers), against -146.5 ps and 0.64 ns in top-cts-15; the
-  ready outputs (`tracker_update_ready`, `mesh_req_ready`) meet their
-  budgets there; free and gated registers arrive at 397.4 and 399.3 ps on
-  average, and each slice's registers within -0.2 to +1.4 ps of the target
-  on placement parasitics;
+  onto it; the placement's setup repair ends at +24.9 ps with TNS 0;
+- the tree stage repairs setup first and hold after it with the platform's
+  hold cell HB4xp67, which took the hold buffers from 11,536 BUFx2 (many in
+  chains of two to four, crowding the north edge's rows) to 6,443, and ends
+  at setup -2.1 ps and hold -2.4 ps on placement parasitics; free and gated
+  registers arrive at 394.4 and 394.8 ps on average, each slice's registers
+  within -0.7 to +0.7 ps of the target;
 - the repairs after the global route run inside an incremental route of the
-  first route with unchanged cells locked, since a whole second route after
-  them did not converge (top-route-5's first attempt); on the global route's
-  parasitics setup ends at +0.96 ps and hold at +6.8 ps, with no overflow;
-- the detailed route on this flow had not ended when this was written: it
-  stood at 1,033 violations after eleven rounds (29,018 after the first), spread
-  over M2 to M5 rather than in one patch, and falls more slowly than
-  top-route-2's did; the ECO stage, the final stage and the sign-off run
-  have not run on it.
+  first route with unchanged cells locked; the first route has no overflow
+  (25.6% of the resources), and on its parasitics setup ends at -2.7 ps
+  (TNS -4.5 ps) and hold at +9.8 ps;
+- the detailed route ends with no violation after 1 hour 41 minutes on 12
+  threads (21,919 after its first round, 10 after its fifth), where the same
+  flow with BUFx2 hold buffers stood at 1,033 after eleven rounds
+  (top-route-5);
+- on the route's extracted parasitics the ECO stage read setup -24.6 ps on
+  one endpoint, hold -3.6 ps and 7 slew violations, and repairs them, which
+  routes every signal net again; that run and the sign-off run of the
+  routed top are recorded in `runs/closure.rst` as far as they went.
 
 Open, besides the misses in `signoff/pending`:
 
-- the top's detailed route on the current flow, and with it the north
-  edge's patch of violations that top-route-2 left (padding the port cells
-  there crashed the legalizer, top-place-11);
+- the top's sign-off on the current flow: setup, hold and slew after the
+  ECO stage, and every other check on the routed top;
 - the ECO on the routed database is a stage of the top (`flow/common/eco.tcl`,
   before the final stage): it times the route on extracted parasitics and
   repairs only what misses its margins. Its detailed route after the edits
@@ -156,7 +156,7 @@ Open, besides the misses in `signoff/pending`:
 | Static IR drop | 1.0% in the slice, 2.0% in the top | slice: sign-off `ir` passes; top 3.12% on VDD and 3.60% on VSS at the bump feed points; every macro in BIST at once: slice 0.96% on VDD and 0.89% on VSS (estimate), top not run | slice-route-6, top-route-2 sign-off runs; `make bist-ir` on the routed slice |
 | Mutants caught | 26 of 30, and 14 of 20 in control logic | slice 29 and 20; top 28 and 20 (the three survivors change no port; they are listed above) | CI function checks, commit cb88742 |
 | Coverage | 90% of lines and branches | top 99.8% and 99.3%; slice 99.5% and 98.8% | `signoff run --only coverage`, commit cb88742 |
-| Top spine wire cut | no global-route overflow | 0 on the clocked top's first route (69 s) and after the repairs' incremental route, with the west and east ports in the router's clear tile rows | top-route-5 |
+| Top spine wire cut | no global-route overflow | 0 on the clocked top's first route (25.6% of the resources) and after the repairs' incremental route, with the west and east ports in the router's clear tile rows; the detailed route ends with no violation | top-route-7 |
 | Slice size | 23,000 cells planned | 28,381 cells at synthesis | slice-route-6 |
 | Die area (goal) | slice at most 14,114 um2, die at most 82,361 um2 | slice 14,113.4 um2, die 82,360.9 um2 | slice-route-9 sign-off run (goals pass); top-route-2 |
 | Top size | 18,000 cells planned | 38,631 cells at synthesis; 60,146 placed cells routed, taps, fill and macros aside | top-route-2 |
