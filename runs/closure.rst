@@ -979,3 +979,32 @@ ten: eight metal-spacing violations on M2 and M3, seven of them between a
 signal or clock net and a VSS rail, in the south and middle of the spine
 (x = 131 to 196 um, y = 5 to 112 um), and an end-of-line pair at one of
 them; none at the north edge.
+
+The detailed route ended with no violation after 1 hour 41 minutes (six
+rounds with the last at 0). The ECO stage then read on the route's
+extracted parasitics::
+
+    ECO before: setup -24.6 ps (TNS -24.6), hold -3.6 ps (TNS -13.4), 7 slew violations
+    ECO pass 4: 2 cells sized up, setup -12.4 ps
+    ECO: 7 cells sized up.
+    ECO: 235 nets touched.
+    ECO: 57345 nets unwired.
+
+with 6 slew buffers and 102 hold buffers from the resizer, and routes
+every signal net again. The one setup miss runs from
+``u_update_router.line[4]`` through four placement buffers and an AND tree
+to ``u_update_router.ready`` (the update router's ready register): the
+launch register is clocked at 367.6 ps through three clock-balance
+buffers, the capture register at 328.5 ps through three others, and the
+40 ps between them is more than the miss. The seven slews over 320 ps
+(up to 385.9 ps) are on one buffer chain (``place14144`` to
+``place14156``) and the input of ``output3901``.
+
+For figures while the ECO's route runs, the final stage ran on a copy of
+the unrepaired route (``make top-final-trial``, 3 threads, 10 minutes) and
+its picture is ``runs/bowerbird_route_7.png``. Its whole sign-off run (3
+threads, in a second checkout of this commit with the copy as its build
+folder) had passed lock, design, size, placement, structure, equivalence,
+crossings, coverage, bench and rtl and failed grid (6 of 7), lvs (7 of 8)
+and routing (6 of 7) when this was written; which items failed was not
+yet read, since the run writes its report at its end.

@@ -69,6 +69,11 @@ extracted parasitics (below).
 
 ![Routed top, top-route-2](runs/bowerbird_route.png)
 
+The top routed on the current flow, before its ECO stage (top-route-7's
+route, final stage on a copy of it with `make top-final-trial`):
+
+![Routed top, top-route-7](runs/bowerbird_route_7.png)
+
 The current top flow (top-route-7, commit 88547d2, `runs/closure.rst`) is
 built on slice-route-10's views and routed to zero violations:
 
