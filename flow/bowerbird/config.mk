@@ -134,6 +134,10 @@ export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/grt_repair.tcl
 # after it would route again from the start.
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 
+# FINAL
+# The supply pins of the dont-touch port cells are connected before the final database is written.
+export PRE_FINAL_REPORT_TCL = $(TOP_FLOW)/final_connect.tcl
+
 # TIMING REPAIR
 # Hold is repaired to 10 ps. A scan shift path from one register's QN to its neighbour's SI has about
 # 16 ps at FF on a balanced tree, so a margin of 20 put a buffer on nearly every one of the top's
