@@ -1008,3 +1008,51 @@ folder) had passed lock, design, size, placement, structure, equivalence,
 crossings, coverage, bench and rtl and failed grid (6 of 7), lvs (7 of 8)
 and routing (6 of 7) when this was written; which items failed was not
 yet read, since the run writes its report at its end.
+
+Sign-off run on top-route-7's route before the ECO (trial)
+-----------------------------------------------------------
+
+The whole sign-off run on that copy ended (4,583 s on 3 threads)::
+
+    SIGNOFF FAIL bowerbird (not signed off): 19 passed; failed: grid, routing,
+    ir, drc, lvs, slack, clocks, levels, record; open: electrical, goals;
+    not applicable: frozen, antenna, rebuilt, faults
+
+routing, drc and lvs failed only on their pending rows, since nothing
+fails under them any more: no routing violation, short or open, the 258
+rules of the deck clean in the 165 windows that it read, and no LVS short
+or open over 57,820 nets. What failed besides:
+
+- grid and ir: 889 port cells (the west and east port nets' cells, dont-
+  touch from the placement on) had their VDD and VSS pins on no net, since
+  ``global_connect`` leaves dont-touch cells alone, and ir could not count
+  their current. The final stage now connects them
+  (``final_connect.tcl``): on the same copy it connected 889 cells and
+  ``signoff run --only grid,ir`` passed grid, 7 of 7;
+- setup: -24.6 ps on the one update-router path above (func and bist, SS);
+- hold: -6.4 ps at SS, -4.0 ps at TT and -5.2 ps at FF on 8 to 26
+  endpoints, ``snoop_rsp_data`` inputs into ``u_response_unit.port_data``,
+  which the ECO's hold repair (102 buffers) works on;
+- slew: the 7 pins over 320 ps above (electrical, open on its pending row);
+- clocks: port-register skew 62.7 ps at SS, 55.6 ps at TT and 52.4 ps at
+  FF against 50 ps at 4 of 3,151 port registers
+  (``u_ingress.beat_byte_enable[63]`` at 418.2 ps against the mean
+  355.4 ps), and clock-pin slew 79.6 ps at TT against 60 ps at 4 pins, the
+  same registers;
+- levels: the copy's build folder held no sign-off run of the slice;
+- record: the figures differ from runs/signoff.csv, which holds
+  top-route-2's (setup -24.6 ps recorded as -51.2 ps, wire 821,618 um as
+  873,200 um, power 93.4 mW as 95.4 mW, 852 excepted endpoints as 846).
+
+The run is a trial: the flow's own result is the ECO stage's, whose
+route of every signal net was still running at this stop.
+
+The drop analysis of that run (``signoff run --only grid,ir`` on the copy
+with the supply pins connected, static, the bumps' 90 VDD and 72 VSS
+points as sources) passed on the mesh at half the pitch (item 7)::
+
+    drop/VDD pass 1.931 % (at most 2), 13.5 mV at u_write_buffer.data_column[3].u_ram.u_macro (150.682, 90.36)
+    drop/VSS pass 1.9229 % (at most 2), 13.5 mV at clkbuf_u_write_buffer_data_column_6_u_ram_u_macro_wclk (173.232, 122.58)
+
+against 3.12% and 3.60% on top-route-2. The margin is 0.07 points, and the
+flow's own drop analysis still feeds every M9 strap rather than the bumps.

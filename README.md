@@ -98,8 +98,15 @@ built on slice-route-10's views and routed to zero violations:
   (top-route-5);
 - on the route's extracted parasitics the ECO stage read setup -24.6 ps on
   one endpoint, hold -3.6 ps and 7 slew violations, and repairs them, which
-  routes every signal net again; that run and the sign-off run of the
-  routed top are recorded in `runs/closure.rst` as far as they went.
+  routes every signal net again; that route had not ended at this writing;
+- a whole sign-off run on the route before the ECO stage (a trial, final
+  stage on a copy) finds no routing violation, no DRC marker in the windows
+  read and no LVS short or open, so those pending rows are gone; it fails
+  setup (-24.6 ps, one path), hold (-6.4 ps, port inputs), slew (7 pins),
+  port-register skew (62.7 ps against 50 at 4 ingress registers) and clock
+  slew at TT (79.6 ps against 60 at the same), each in `signoff/pending`.
+  889 port cells' supply pins were on no net, which the final stage now
+  connects (`flow/bowerbird/final_connect.tcl`).
 
 Open, besides the misses in `signoff/pending`:
 
@@ -113,9 +120,10 @@ Open, besides the misses in `signoff/pending`:
   (slice-eco-2); on the slice with raised margins it took setup from
   +0.6 to +19.7 ps and left 14 slews just over 320 ps (slice-eco-3, not
   signed off); it has not run on a routed top;
-- the supply drop at the bumps: the M8 and M9 mesh now stands at half the
-  pitch, which no routed top has measured yet; the flow's own drop analysis
-  still feeds every M9 strap rather than the bumps;
+- the supply drop at the bumps: on the mesh at half the pitch it reads
+  1.93% on VDD and 1.92% on VSS against 2% (trial sign-off run on
+  top-route-7's route before its ECO stage), with 0.07 points to spare; the
+  flow's own drop analysis still feeds every M9 strap rather than the bumps;
 - throughput: six fragment credits a slice instead of four (the 4-cycle
   credit loop and a fill's two issue cycles) read 1,000 on the workload's
   default seed and a mean of 999.8 over seeds 1 to 40, with every bench run
@@ -158,7 +166,7 @@ Open, besides the misses in `signoff/pending`:
 | Flat timing across both levels | 0 ps in every mode and corner | func and bist at SS: setup -51.2 ps (332 endpoints); hold -24.2 ps at SS and -23.8 ps at FF in every mode; shift setup met | `make flat-timing` on the final netlists and SPEF of slice-route-5 and top-route-2 |
 | Slice port budgets against the top | within the slice's budgets, and the slice's side within 10 ps of the slice alone | top side: every setup budget kept with at least 164 ps to spare, two minimum-delay misses (`scan_in[9]` of `u_slice_ne` by 11.1 ps, `snoop_ready` of `u_slice_se` by 1.4 ps); slice side: 25 to 35 ps off the slice alone on most pins, from the slices' clock arrival | `make port-budgets`, slice-route-5 and top-route-2 |
 | Control outputs after reset | never unknown | none unknown, each reset alone | `make reset-xcheck` |
-| Static IR drop | 1.0% in the slice, 2.0% in the top | slice: sign-off `ir` passes; top 3.12% on VDD and 3.60% on VSS at the bump feed points; every macro in BIST at once: slice 0.96% on VDD and 0.89% on VSS (estimate), top not run | slice-route-6, top-route-2 sign-off runs; `make bist-ir` on the routed slice |
+| Static IR drop | 1.0% in the slice, 2.0% in the top | slice: sign-off `ir` passes; top 1.93% on VDD and 1.92% on VSS at the bump feed points on the current mesh (top-route-7's route before its ECO stage, trial sign-off; 3.12% and 3.60% on top-route-2); every macro in BIST at once: slice 0.96% on VDD and 0.89% on VSS (estimate), top not run | slice-route-6, top-route-2 sign-off runs; `make bist-ir` on the routed slice |
 | Mutants caught | 26 of 30, and 14 of 20 in control logic | slice 29 and 20; top 28 and 20 (the three survivors change no port; they are listed above) | CI function checks, commit cb88742 |
 | Coverage | 90% of lines and branches | top 99.8% and 99.3%; slice 99.5% and 98.8% | `signoff run --only coverage`, commit cb88742 |
 | Top spine wire cut | no global-route overflow | 0 on the clocked top's first route (25.6% of the resources) and after the repairs' incremental route, with the west and east ports in the router's clear tile rows; the detailed route ends with no violation | top-route-7 |
