@@ -4,7 +4,7 @@ Runs
 One row for each run that decided something. Flow runs use 4 threads
 (slice-place-1 and slice-place-2 used 6; the detailed route of slice-route-3
 and the top's runs from top-place-9 on used 8, slice-route-6 and
-slice-route-7 used 3, slice-route-8, slice-route-9 and the ECO trials used 3, and top-route-2 and the top's runs from top-cts-12 on used 12, except the global-route trials top-grt-13 and top-grt-14 on one and the placement trial top-place-12 on 3). WNS and TNS are setup figures
+slice-route-7 used 3, slice-route-8, slice-route-9 and the ECO trials used 3, and top-route-2 and the top's runs from top-cts-12 on used 12 (the final stage and sign-off trials of top-route-7 on 3), except the global-route trials top-grt-13 and top-grt-14 on one and the placement trial top-place-12 on 3). WNS and TNS are setup figures
 at SS with 5% OCV and the 30 ps uncertainty, read from the flow's own reports at the
 stage reached (after the stage's repair); hold is at SS and FF, with ideal
 clocks before the clock tree. Overflow is from a global route. Area is the
@@ -650,6 +650,17 @@ core.
      - -3.1
      - not run
      - not run
+     - 81,102
+     - :doc:`closure`
+   * - top-route-7
+     - ``bowerbird``
+     - 88547d2 (final stage on a copy of the route with b5e6fc5's supply connection)
+     - placement to detailed route (12 threads) with HB4xp67 hold cells and the north fence 8.1 um in; route 0 violations in 1 h 41 min; ECO stage's route unfinished; trial sign-off run on the route before the ECO: routing, DRC, LVS and IR (1.93%) pass
+     - -24.6 (trial sign-off)
+     - -24.6
+     - -6.4 (trial sign-off, SS)
+     - 0
+     - 0 (router and deck)
      - 81,102
      - :doc:`closure`
    * - top-cts-gates-1
