@@ -1003,7 +1003,7 @@ buffers, the capture register at 328.5 ps through three others, and the
 For figures while the ECO's route runs, the final stage ran on a copy of
 the unrepaired route (``make top-final-trial``, 3 threads, 10 minutes) and
 its picture is ``runs/bowerbird_route_7.png``. Its whole sign-off run (3
-threads, in a second checkout of this commit with the copy as its build
+threads, in a second checkout at 2744d4b with the copy as its build
 folder) had passed lock, design, size, placement, structure, equivalence,
 crossings, coverage, bench and rtl and failed grid (6 of 7), lvs (7 of 8)
 and routing (6 of 7) when this was written; which items failed was not
