@@ -57,7 +57,7 @@ top-route: top-grt
 # Setup, hold and slew left by the detailed route are repaired on the routed database
 # (flow/common/eco.tcl). The final stage reads its result under the route's name.
 # The clock-pin limits are read at SS, where the ECO times (flow/common/eco_clock.tcl).
-TOP_ECO_SETTINGS = ECO_SETUP_MARGIN=3 ECO_SETUP_PASSES=12 ECO_HOLD_MARGIN=8 ECO_SLEW_MARGIN=10 ECO_UNWIRE=all \
+TOP_ECO_SETTINGS = ECO_SETUP_MARGIN=3 ECO_SETUP_PASSES=12 ECO_HOLD_MARGIN=8 ECO_SLEW_MARGIN=10 \
 	ECO_CLOCK_SLEW=75 ECO_PORT_SKEW=40 ECO_CLOCK_WIRE_DELAY=0.4 ECO_CLOCK_BUFFER_DELAY=25 \
 	ECO_CLOCK_DRIVER_LIMIT=12 ECO_CLOCK_BUFFER=BUFx12_ASAP7_75t_L ECO_CLOCK_PORT_EXCLUDE='scan_* test_mode'
 TOP_ECO = $(TOP_ORFS) run RUN_SCRIPT=$(abspath flow/common/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco \

@@ -197,3 +197,33 @@ ownership-map-bad:
 	grep -qE '^FAIL registers: [0-9]+ in the map, [0-9]+ in the netlists' $$log || { echo "the map failed for another reason"; exit 1; }; \
 	test ! -f $(OWNERSHIP_BAD_WORK)/ownership_map.rst || { echo "the map was written despite the failure"; exit 1; }; \
 	echo "ownership map rejected the netlist with an extra flop"
+
+# ECO PATCHES
+# The top's eco stage must pass the detailed router's patches on to the final stage, in the path that
+# repairs and in the one that copies the route on.
+.PHONY: eco-patches eco-patches-bad
+# A trial of the stage on another routed database names its own files and flow.
+ECO_PATCHES_SOURCE ?= build/bowerbird/results/5_route_unrepaired.odb
+ECO_PATCHES_SDC ?= build/bowerbird/results/5_route.sdc
+ECO_PATCHES_RESULT ?= build/bowerbird/results/5_route.odb
+ECO_PATCHES_LOG ?= build/bowerbird/logs/5_4_eco.log
+ECO_PATCHES_ORFS ?= $(TOP_ORFS)
+eco-patches:
+	bash scripts/eco_patches/check.sh $(ECO_PATCHES_SOURCE) $(ECO_PATCHES_RESULT) $(ECO_PATCHES_LOG)
+
+# The check must reject a database that was written after its extraction, as the stage once did.
+ECO_PATCHES_BAD_WORK := $(CHECKS_WORK)/eco_patches_bad
+eco-patches-bad:
+	rm -rf $(ECO_PATCHES_BAD_WORK); mkdir -p $(ECO_PATCHES_BAD_WORK)/results $(ECO_PATCHES_BAD_WORK)/logs
+	cp $(ECO_PATCHES_SOURCE) $(ECO_PATCHES_BAD_WORK)/results/source.odb
+	cp $(ECO_PATCHES_SDC) $(ECO_PATCHES_BAD_WORK)/results/source.sdc
+	$(ECO_PATCHES_ORFS) RESULTS_DIR=$(abspath $(ECO_PATCHES_BAD_WORK)/results) LOG_DIR=$(abspath $(ECO_PATCHES_BAD_WORK)/logs) \
+		REPORTS_DIR=$(abspath $(ECO_PATCHES_BAD_WORK)/reports) run RUN_SCRIPT=$(abspath tests/cases/eco_patches_bad/write_after_extraction.tcl) \
+		RUN_LOG_NAME_STEM=bad ECO_SOURCE=source.odb ECO_SDC=source.sdc ECO_RESULT=result.odb
+	echo "ECO: setup, hold and slew meet their margins, nothing to repair." > $(ECO_PATCHES_BAD_WORK)/logs/bad_stage.log
+	@log=$(ECO_PATCHES_BAD_WORK)/check.log; \
+	bash scripts/eco_patches/check.sh $(ECO_PATCHES_BAD_WORK)/results/source.odb \
+		$(ECO_PATCHES_BAD_WORK)/results/result.odb $(ECO_PATCHES_BAD_WORK)/logs/bad_stage.log > $$log 2>&1; status=$$?; cat $$log; \
+	if [ $$status -eq 0 ]; then echo "eco patch check passed a database written after its extraction"; exit 1; fi; \
+	grep -q 'does not hold the router.s patches' $$log || { echo "the check failed for another reason"; exit 1; }; \
+	echo "eco patch check rejected the database written after its extraction"

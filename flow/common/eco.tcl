@@ -1,10 +1,10 @@
 # ECO ON THE ROUTED DATABASE
 # The top's eco stage, between the detailed route and the final stage, and `make slice-eco-trial` on a
 # copy of the routed slice. It times ECO_SOURCE on parasitics extracted from its wires at each corner.
-# Where setup, hold and slew all meet their margins the database goes on unchanged. Otherwise slew and
-# hold are repaired by the resizer, setup by sizing up cells on the failing paths, the new and resized
-# cells are legalized with every other cell locked, the touched nets lose their wires and are routed
-# again, and the fill is put back.
+# Where setup, hold and slew all meet their margins the routed database is copied on unchanged. Otherwise
+# slew and hold are repaired by the resizer, setup by sizing up cells on the failing paths, the new and
+# resized cells are legalized with every other cell locked, every signal net loses its wires and is
+# routed again, and the fill is put back.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(ECO_SOURCE) $::env(ECO_SDC)
 set_propagated_clock [all_clocks]
@@ -46,12 +46,19 @@ set eco_before [eco_figures]
 eco_report before $eco_before
 lassign $eco_before setup hold setup_tns hold_tns slew
 set eco_needed [expr {$setup < $eco_setup_margin || $hold < $eco_hold_margin || $slew > 0}]
+# WRITE
+# extract_parasitics drops the detailed router's patches from the wires in memory, so this session's
+# database goes on only after the repair has routed every signal net again. Without a repair the
+# source file itself is copied.
+source $::env(FLOW_COMMON)/wire_patches.tcl
 if {$eco_needed} {
   source $::env(FLOW_COMMON)/eco_repair.tcl
+  puts "ECO: [wire_patches $block] router patches in the database written."
+  orfs_write_db $::env(RESULTS_DIR)/$::env(ECO_RESULT)
 } else {
   puts "ECO: setup, hold and slew meet their margins, nothing to repair."
+  file copy -force $::env(RESULTS_DIR)/$::env(ECO_SOURCE) $::env(RESULTS_DIR)/$::env(ECO_RESULT)
 }
-orfs_write_db $::env(RESULTS_DIR)/$::env(ECO_RESULT)
 orfs_write_sdc $::env(RESULTS_DIR)/[file rootname $::env(ECO_RESULT)].sdc
 if {$eco_needed} {
   eco_parasitics after

@@ -169,60 +169,30 @@ dict for {name entry} $before {
 puts "ECO: [dict size $dirty] nets touched."
 
 # WIRES OFF
-# With ECO_UNWIRE = touched, the touched nets lose their wires ahead of the incremental global route,
-# which gives them new guides, and every other net keeps its routing. With ECO_UNWIRE = all, every
-# signal net loses its wires after it and is routed again along its guides. Both levels use all: with
-# only the touched nets unwired, the detailed route met 1,065,274 violations in its first round on a
-# slice trial (slice-eco-2, unwired after the incremental route), which then stopped with a
-# segmentation fault, and 879,911 at a fifth of its first round on the top (top-eco-8, unwired ahead
-# of it), against 7,185 and 21,919 in the levels' own first rounds.
-proc eco_unwire {nets} {
-  set count 0
-  foreach net $nets {
-    if {[$net getSigType] in {POWER GROUND}} continue
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-      incr count
-    }
-  }
-  return $count
-}
-set eco_unwire_mode $::env(ECO_UNWIRE)
-if {$eco_unwire_mode ni {touched all}} { error "ECO: ECO_UNWIRE must be touched or all, not $eco_unwire_mode" }
-if {$eco_unwire_mode eq "touched"} {
-  set nets {}
-  foreach name [dict keys $dirty] {
-    set net [$block findNet $name]
-    if {$net ne "NULL"} { lappend nets $net }
-  }
-  set unwired [eco_unwire $nets]
-  puts "ECO: $unwired touched nets unwired."
-}
+# Every signal net loses its wires after the incremental global route and is routed again along its
+# guides. The extraction ahead of the repair has dropped the router's patches from every wire that
+# stays, so no net may keep its old routing. Unwiring only the touched nets also met 1,065,274
+# violations in the detailed route's first round on a slice trial (slice-eco-2), which then stopped
+# with a segmentation fault, against 7,185 in the slice's own first round.
 global_route -end_incremental -allow_congestion
-if {$eco_unwire_mode eq "all"} {
-  set unwired [eco_unwire [$block getNets]]
-  puts "ECO: $unwired nets unwired."
+set unwired 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr unwired
+  }
 }
+puts "ECO: $unwired nets unwired."
 
 # ROUTE
 set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1]
 if {[env_var_exists_and_non_empty OR_SEED]} { lappend route_args -or_seed $::env(OR_SEED) }
-# A route of the touched nets that stops with an error (DRT-1231, a pin without access point, has been
-# met on nets that were not touched) is done again with every signal net unwired.
-if {[catch {detailed_route {*}$route_args} message]} {
-  if {$eco_unwire_mode ne "touched"} { error "ECO: detailed route failed: $message" }
-  puts "ECO: the detailed route of the touched nets stopped ($message); every signal net is routed again."
-  set unwired [eco_unwire [$block getNets]]
-  puts "ECO: $unwired nets unwired."
-  detailed_route {*}$route_args
-}
+detailed_route {*}$route_args
 if {![design_is_routed]} { error "ECO: the design has unrouted nets" }
 
 # FILL
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
-
-# The database is written by eco.tcl, ahead of the extraction there, which drops the router's
-# patches: written after it, top-eco-8's GDS missed 16 M2 shapes of the database.
