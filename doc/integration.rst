@@ -32,8 +32,12 @@ hazard that the block cannot close alone.
   after the write's transfer, even before it acknowledges the write.
 - **Credits after reset.** The block holds no ``snoop_credit`` or
   ``mem_wr_credit`` credit after a core reset. The link endpoint and the
-  memory controller grant theirs again after the release, one pulse for
-  each. Pulses that arrive while ``rst_n`` is low are ignored.
+  memory controller grant theirs again, one pulse for each, from the fourth
+  ``clk`` cycle after ``rst_n`` rises on. Pulses that arrive while ``rst_n``
+  is low, or in the first three cycles after it rises, may be lost, because
+  the block counts credits only once its reset synchronizer has released.
+  ``rst_n`` rises without regard to ``clk``, so the synchronizer can take a
+  third edge.
 - **Shared channel reset.** ``rst_n`` is the channel reset, shared with the
   memory controller's write port, the link endpoint and the mesh stop, which
   reset with the block. No transfer, tag or credit survives it on either

@@ -465,9 +465,13 @@ credit-related output (``mesh_req_ready``, ``mesh_cpl_valid``,
 Every request, slot, snoop, credit and filter entry is dropped. After
 ``rst_n`` rises the slices clear their filters, which takes 256 cycles, and
 ``mesh_req_ready`` and ``tracker_update_ready`` rise no later than 300 cycles
-after the release. The neighbours grant their credits again after the
-release. ``apb_rst_n`` has no effect on the core: the core registers keep
-their values, and traffic and a running BIST go on.
+after the release. ``mem_ack_ready`` rises within three ``clk`` cycles after
+``rst_n`` rises, and ``snoop_rsp_ready`` within four. Credit pulses that
+arrive while ``rst_n`` is low, or in the first three ``clk`` cycles after it
+rises, may be lost, so the link endpoint and the memory controller must grant
+their credits from the fourth cycle after the release on. ``apb_rst_n`` has
+no effect on the core: the core registers keep their values, and traffic and
+a running BIST go on.
 
 ``apb_rst_n`` alone resets the APB slave and its side of the crossing. An
 access in flight is dropped, and the core side of the crossing is cleared
