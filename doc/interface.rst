@@ -163,9 +163,18 @@ check them. A beat with no enable set is still written, with an all-zero mask.
 ``mesh_req_ready`` is low while the block is in reset, during the init sweep
 that follows a reset, while BIST runs, and while the block has no room for the
 next beat: no free write-buffer slot, no free entry among the 16 requests in
-flight, or no credit toward the beat's slice. With traffic spread over the
-slices and the south port granting credits, the block takes one beat per
-cycle.
+flight, or no credit toward the beat's slice. Each request holds one of the 16
+entries from its first beat until its completion is offered, and the entries
+free in request order. A beat that finds no room waits in the ingress
+register, and a completion waiting for ``mesh_cpl_ready`` has already freed
+its entry, so up to 18 requests and 129 beats can be taken and not yet
+completed or written.
+
+The block takes one beat per cycle while traffic is spread over the slices,
+the south port grants credits, and the 16 live requests together carry at
+least as many beats as the cycles the oldest of them stays live. Shorter
+requests run at 16 per such lifetime. A run of short requests behind one that
+awaits peer answers therefore holds up the 4 KB requests that follow as well.
 
 Completions
 -----------

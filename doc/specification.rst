@@ -1373,7 +1373,13 @@ Targets
    * - throughput
      - one fragment a cycle (``fragments_per_kcycle`` at least 1000) with up
        to 64 fragments awaiting snoops
-     - workload run (1,000 with 6 fragment credits, commit e077420)
+     - workload run (1,000 with 6 fragment credits, commit e077420). Its 260
+       requests are writes of about 4 KB (64 or 65 lines), 90% coherent with about
+       one full line in five filled at a peer first, and every seventh is a
+       coherent write of 1 to 128 bytes to a line that peers read in the
+       background. Peers answer after 260 to 463 cycles, and at once for
+       the oldest snoops while 48 or more await answers. Memory acknowledges
+       after 10 to 60 cycles.
    * - latency
      - at most 7 cycles from the splitter's output to the result register,
        no snoop, no contention

@@ -67,7 +67,7 @@ own check has measured stand in `signoff/pending`.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Fragment throughput (workload) | at least 1,000 per 1,000 cycles, at most 64 snoops awaiting answers | 1,000 on the default seed; seeds 1 to 40 mean 999.83, lowest 994 (seed 1, a fragment behind an older one of its line awaiting peer answers) | bench workload at e077420 and fc2f711; `make workload-seeds` | met in simulation; not yet in a routed top |
+| Fragment throughput (workload: writes of about 4 KB, every seventh request a write of 1 to 128 bytes, peers answering after 260 to 463 cycles, memory after 10 to 60) | at least 1,000 per 1,000 cycles, at most 64 snoops awaiting answers | 1,000 on the default seed; seeds 1 to 40 mean 999.83, lowest 994 (seed 1, a fragment behind an older one of its line awaiting peer answers) | bench workload at e077420 and fc2f711; `make workload-seeds` | met in simulation; not yet in a routed top |
 | No-snoop latency | at most 7 cycles | 6 cycles at every slice | `make latency` at fc2f711 | met |
 | BIST over all 41 macros | at most 4,000 cycles | 2,565 cycles, all pass | bench bist at fc2f711 | met |
 | Setup at SS, 5% OCV, 30 ps uncertainty, slice | 0 ps | slice-route-13 +16.2 ps; slice-route-11 -26.0 ps | sign-off runs | slice signed off |
