@@ -483,8 +483,11 @@ no effect on the core: the core registers keep their values, and traffic and
 a running BIST go on.
 
 ``apb_rst_n`` alone resets the APB slave and its side of the crossing. An
-access in flight is dropped, and the core side of the crossing is cleared
-with it. The next access after the release is served normally.
+access in flight is dropped. The core side of the crossing finishes an access
+that has reached it and returns to idle a few ``clk`` cycles after the APB
+side drops its request, which happens at the first ``apb_clk`` edge in reset,
+so with ``apb_clk`` stopped it waits for that edge. The next access after the
+release is served normally.
 
 While the core is in reset, as seen through its synchronizer in the
 ``apb_clk`` domain, every access to a core register ends in its first access

@@ -179,8 +179,10 @@ as follows.
 **APB reset alone** (``apb_rst_n`` low, ``rst_n`` high)
 
 - The APB slave and the APB side of the crossing are cleared. The core side
-  of the crossing sees the APB reset through a two-flop synchronizer on
-  ``clk`` and is cleared as well.
+  of the crossing has no APB reset. It finishes an access that has reached
+  it and returns to idle a few ``clk`` cycles after the APB side drops its
+  request. The APB side drops it at its first ``apb_clk`` edge in reset, so
+  with ``apb_clk`` stopped the core side waits for that edge.
 - An access in flight is dropped without a response. A write whose request
   had already reached the core keeps its effect, and one that had not has
   none. Software reads ``STATUS`` after the reset to tell which.
