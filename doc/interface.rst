@@ -305,6 +305,7 @@ that received dirty data. A write is sent only with a credit in hand.
 
 ``mem_wr_mask`` bit ``i`` writes byte ``i``. The controller acknowledges every
 write once, in any order, with the write's tag in ``mem_ack_data[7:0]``.
+``mem_ack_data[31:8]`` are reserved.
 ``mem_ack_ready`` is high except in reset.
 
 The controller must return a write's data to any read that it accepts after
@@ -332,7 +333,9 @@ socket is about to hold a line or has dropped a clean copy.
      - the socket concerned
    * - ``[38:37]``
      - kind
-     - 00 shared fill, 01 owned fill, 10 clean drop, 11 reserved (ignored)
+     - 00 shared fill, 01 owned fill, 10 clean drop, 11 reserved (taken, but
+       it has no effect, sets no ``update_seen`` and does not bar a BIST
+       start)
    * - others
      - reserved
      -
@@ -427,7 +430,7 @@ access phase. An access to an offset that is not in the table ends with
      - bit 0 ``init_done`` (every slice has ended its init sweep), bit 1
        ``bist_busy``, bit 2 ``bist_done`` (a run has ended since the core
        reset), bit 3 ``bist_pass`` (no macro failed in the last run), bit 4
-       ``update_seen`` (an update was taken since the core reset)
+       ``update_seen`` (a fill or drop update was taken since the core reset)
    * - ``0x00C``
      - ``BIST_FAIL_SLICES``
      - read
@@ -449,12 +452,11 @@ BIST
 ----
 
 A write of 1 to ``CONTROL.bist_start`` is accepted only while the block is
-idle and no update has been taken since the core reset. Idle means the init
-sweep has ended, no BIST runs, and no request, write-buffer slot, beat or
-completion is live. Otherwise the write ends with ``apb_pslverr`` and nothing
-starts. The check and the closing of ``mesh_req_ready`` and
-``tracker_update_ready`` happen in one core cycle, so no beat can be taken
-after an accepted start.
+idle and ``STATUS.update_seen`` is 0. Idle means the init sweep has ended, no
+BIST runs, and no request, write-buffer slot, beat or completion is live.
+Otherwise the write ends with ``apb_pslverr`` and nothing starts. The check
+and the closing of ``mesh_req_ready`` and ``tracker_update_ready`` happen in
+one core cycle, so no beat can be taken after an accepted start.
 
 One run tests all 41 macros with March C-, the four slice engines and the top
 engine together, and takes fewer than 4,000 core cycles. Both ports stay

@@ -262,9 +262,10 @@ The top sits in the spine, listed here from north to south.
        registered line with the live-line table and with the splitter's
        current fragment, and takes it only when nothing matches. Sends it to
        slice ``addr[9:8]`` no later than any fragment taken after it. Takes
-       at most one update every two cycles, which comes to about one in 6
-       cycles when updates are offered without a break. An update of the
-       reserved kind 11 is taken and dropped here.
+       at most one update in 3 cycles, the rate at which updates offered
+       without a break are taken. An update of the reserved kind 11 is taken
+       and dropped here ("Bowerbird-HA interfaces", section "Read-tracker
+       updates").
    * - egress
      - One queue of 40 entries a slice for fragment and eviction results,
        served on ``mem_wr_credit``, first the slice that the slice router
@@ -758,13 +759,13 @@ drains the merge buffer, so it waits for south credits at most. No response wait
 ingress, for an update or for another response.
 
 **BIST start.** The filter is erased without invalidating any holder, so a
-start is accepted only while no update has been taken since the core reset.
-The block must also be idle (init sweep ended, no BIST running, no request,
-slot, beat or completion live), or BIST would overwrite accepted writes that
-the write buffer still holds. With no update taken the filter is empty, so no
-snoop, response or eviction can be live either. The check and the closing of
-``mesh_req_ready`` and ``tracker_update_ready`` happen in the same core
-cycle. A refused start ends with ``apb_pslverr``.
+start is accepted only while no fill or drop update has been taken since the
+core reset. The block must also be idle (init sweep ended, no BIST running,
+no request, slot, beat or completion live), or BIST would overwrite accepted
+writes that the write buffer still holds. With none taken the filter is
+empty, so no snoop, response or eviction can be live either. The check and
+the closing of ``mesh_req_ready`` and ``tracker_update_ready`` happen in the
+same core cycle. A refused start ends with ``apb_pslverr``.
 
 **Completions.** A request completes, in arrival order, once all its beats
 are taken, every fragment has its result and every write is acknowledged.
