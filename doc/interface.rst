@@ -273,7 +273,9 @@ The peer sockets keep these rules:
 while fewer than two of the four merge-buffer lines are free, because a
 response taken in the cycle in which it is computed may be dirty. In other
 words, it is low only while at least three dirty responses have been taken
-whose writes have not yet appeared at the south port. It cannot look at the
+whose writes have not yet appeared at the south port. With three lines held
+it is high in every other cycle, since no response can have been taken in a
+cycle in which it was low. It cannot look at the
 header on offer, so clean responses wait in that state too. Dirty
 lines leave the merge buffer only toward the south port, so a response can
 wait for south credits, never for ingress, updates or another response.
@@ -356,7 +358,9 @@ victim. The entries are freed as the peer sockets answer the slice's
 back-invalidates, so such a wait ends without any other traffic. Updates are
 taken in order, so the updates offered after a held one wait with it. The
 block takes at most one update every two cycles. An update taken before a beat
-is applied to the filter before that beat's lookup.
+is applied to the filter before that beat's lookup. An update taken after a
+beat can reach the filter first while that beat waits in the ingress register
+for a slice credit, so victims follow the order of arrival at the slice.
 
 Once an update has waited 16 cycles with its slice able to take it, the block
 takes at most one more beat of a line with the same partial tag. It holds
@@ -545,6 +549,8 @@ Where requests meet
        second eviction's dirty line in that order.
    * - Update taken, then a beat of the same line
      - The beat's lookup sees the update's entry.
+   * - Update and a beat of its line taken on the same edge
+     - The update is applied first, and the beat's lookup sees its entry.
    * - Two updates to one set, back to back
      - Applied in order; the second sees the first's allocation, so they never
        pick the same victim.
