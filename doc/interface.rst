@@ -163,9 +163,18 @@ check them. A beat with no enable set is still written, with an all-zero mask.
 ``mesh_req_ready`` is low while the block is in reset, during the init sweep
 that follows a reset, while BIST runs, and while the block has no room for the
 next beat: no free write-buffer slot, no free entry among the 16 requests in
-flight, or no credit toward the beat's slice. With traffic spread over the
-slices and the south port granting credits, the block takes one beat per
-cycle.
+flight, or no credit toward the beat's slice. Each request holds one of the 16
+entries from its first beat until its completion is offered, and the entries
+free in request order. A beat that finds no room waits in the ingress
+register, and a completion waiting for ``mesh_cpl_ready`` has already freed
+its entry, so up to 18 requests and 129 beats can be taken and not yet
+completed or written.
+
+The block takes one beat per cycle while traffic is spread over the slices,
+the south port grants credits, and the 16 live requests together carry at
+least as many beats as the cycles the oldest of them stays live. Shorter
+requests run at 16 per such lifetime. A run of short requests behind one that
+awaits peer answers therefore holds up the 4 KB requests that follow as well.
 
 Completions
 -----------
@@ -264,7 +273,9 @@ The peer sockets keep these rules:
 while fewer than two of the four merge-buffer lines are free, because a
 response taken in the cycle in which it is computed may be dirty. In other
 words, it is low only while at least three dirty responses have been taken
-whose writes have not yet appeared at the south port. It cannot look at the
+whose writes have not yet appeared at the south port. With three lines held
+it is high in every other cycle, since no response can have been taken in a
+cycle in which it was low. It cannot look at the
 header on offer, so clean responses wait in that state too. Dirty
 lines leave the merge buffer only toward the south port, so a response can
 wait for south credits, never for ingress, updates or another response.
@@ -296,6 +307,7 @@ that received dirty data. A write is sent only with a credit in hand.
 
 ``mem_wr_mask`` bit ``i`` writes byte ``i``. The controller acknowledges every
 write once, in any order, with the write's tag in ``mem_ack_data[7:0]``.
+``mem_ack_data[31:8]`` are reserved.
 ``mem_ack_ready`` is high except in reset.
 
 The controller must return a write's data to any read that it accepts after
@@ -323,7 +335,9 @@ socket is about to hold a line or has dropped a clean copy.
      - the socket concerned
    * - ``[38:37]``
      - kind
-     - 00 shared fill, 01 owned fill, 10 clean drop, 11 reserved (ignored)
+     - 00 shared fill, 01 owned fill, 10 clean drop, 11 reserved (taken, but
+       it has no effect, sets no ``update_seen`` and does not bar a BIST
+       start)
    * - others
      - reserved
      -
@@ -344,7 +358,9 @@ victim. The entries are freed as the peer sockets answer the slice's
 back-invalidates, so such a wait ends without any other traffic. Updates are
 taken in order, so the updates offered after a held one wait with it. The
 block takes at most one update every two cycles. An update taken before a beat
-is applied to the filter before that beat's lookup.
+is applied to the filter before that beat's lookup. An update taken after a
+beat can reach the filter first while that beat waits in the ingress register
+for a slice credit, so victims follow the order of arrival at the slice.
 
 Once an update has waited 16 cycles with its slice able to take it, the block
 takes at most one more beat of a line with the same partial tag. It holds
@@ -418,7 +434,7 @@ access phase. An access to an offset that is not in the table ends with
      - bit 0 ``init_done`` (every slice has ended its init sweep), bit 1
        ``bist_busy``, bit 2 ``bist_done`` (a run has ended since the core
        reset), bit 3 ``bist_pass`` (no macro failed in the last run), bit 4
-       ``update_seen`` (an update was taken since the core reset)
+       ``update_seen`` (a fill or drop update was taken since the core reset)
    * - ``0x00C``
      - ``BIST_FAIL_SLICES``
      - read
@@ -440,12 +456,11 @@ BIST
 ----
 
 A write of 1 to ``CONTROL.bist_start`` is accepted only while the block is
-idle and no update has been taken since the core reset. Idle means the init
-sweep has ended, no BIST runs, and no request, write-buffer slot, beat or
-completion is live. Otherwise the write ends with ``apb_pslverr`` and nothing
-starts. The check and the closing of ``mesh_req_ready`` and
-``tracker_update_ready`` happen in one core cycle, so no beat can be taken
-after an accepted start.
+idle and ``STATUS.update_seen`` is 0. Idle means the init sweep has ended, no
+BIST runs, and no request, write-buffer slot, beat or completion is live.
+Otherwise the write ends with ``apb_pslverr`` and nothing starts. The check
+and the closing of ``mesh_req_ready`` and ``tracker_update_ready`` happen in
+one core cycle, so no beat can be taken after an accepted start.
 
 One run tests all 41 macros with March C-, the four slice engines and the top
 engine together, and takes fewer than 4,000 core cycles. Both ports stay
@@ -465,13 +480,20 @@ credit-related output (``mesh_req_ready``, ``mesh_cpl_valid``,
 Every request, slot, snoop, credit and filter entry is dropped. After
 ``rst_n`` rises the slices clear their filters, which takes 256 cycles, and
 ``mesh_req_ready`` and ``tracker_update_ready`` rise no later than 300 cycles
-after the release. The neighbours grant their credits again after the
-release. ``apb_rst_n`` has no effect on the core: the core registers keep
-their values, and traffic and a running BIST go on.
+after the release. ``mem_ack_ready`` rises within three ``clk`` cycles after
+``rst_n`` rises, and ``snoop_rsp_ready`` within four. Credit pulses that
+arrive while ``rst_n`` is low, or in the first three ``clk`` cycles after it
+rises, may be lost, so the link endpoint and the memory controller must grant
+their credits from the fourth cycle after the release on. ``apb_rst_n`` has
+no effect on the core: the core registers keep their values, and traffic and
+a running BIST go on.
 
 ``apb_rst_n`` alone resets the APB slave and its side of the crossing. An
-access in flight is dropped, and the core side of the crossing is cleared
-with it. The next access after the release is served normally.
+access in flight is dropped. The core side of the crossing finishes an access
+that has reached it and returns to idle a few ``clk`` cycles after the APB
+side drops its request, which happens at the first ``apb_clk`` edge in reset,
+so with ``apb_clk`` stopped it waits for that edge. The next access after the
+release is served normally.
 
 While the core is in reset, as seen through its synchronizer in the
 ``apb_clk`` domain, every access to a core register ends in its first access
@@ -527,6 +549,8 @@ Where requests meet
        second eviction's dirty line in that order.
    * - Update taken, then a beat of the same line
      - The beat's lookup sees the update's entry.
+   * - Update and a beat of its line taken on the same edge
+     - The update is applied first, and the beat's lookup sees its entry.
    * - Two updates to one set, back to back
      - Applied in order; the second sees the first's allocation, so they never
        pick the same victim.

@@ -179,8 +179,10 @@ as follows.
 **APB reset alone** (``apb_rst_n`` low, ``rst_n`` high)
 
 - The APB slave and the APB side of the crossing are cleared. The core side
-  of the crossing sees the APB reset through a two-flop synchronizer on
-  ``clk`` and is cleared as well.
+  of the crossing has no APB reset. It finishes an access that has reached
+  it and returns to idle a few ``clk`` cycles after the APB side drops its
+  request. The APB side drops it at its first ``apb_clk`` edge in reset, so
+  with ``apb_clk`` stopped the core side waits for that edge.
 - An access in flight is dropped without a response. A write whose request
   had already reached the core keeps its effect, and one that had not has
   none. Software reads ``STATUS`` after the reset to tell which.
@@ -260,9 +262,10 @@ The top sits in the spine, listed here from north to south.
        registered line with the live-line table and with the splitter's
        current fragment, and takes it only when nothing matches. Sends it to
        slice ``addr[9:8]`` no later than any fragment taken after it. Takes
-       at most one update every two cycles, which comes to about one in 6
-       cycles when updates are offered without a break. An update of the
-       reserved kind 11 is taken and dropped here.
+       at most one update in 3 cycles, the rate at which updates offered
+       without a break are taken. An update of the reserved kind 11 is taken
+       and dropped here ("Bowerbird-HA interfaces", section "Read-tracker
+       updates").
    * - egress
      - One queue of 40 entries a slice for fragment and eviction results,
        served on ``mem_wr_credit``, first the slice that the slice router
@@ -756,13 +759,13 @@ drains the merge buffer, so it waits for south credits at most. No response wait
 ingress, for an update or for another response.
 
 **BIST start.** The filter is erased without invalidating any holder, so a
-start is accepted only while no update has been taken since the core reset.
-The block must also be idle (init sweep ended, no BIST running, no request,
-slot, beat or completion live), or BIST would overwrite accepted writes that
-the write buffer still holds. With no update taken the filter is empty, so no
-snoop, response or eviction can be live either. The check and the closing of
-``mesh_req_ready`` and ``tracker_update_ready`` happen in the same core
-cycle. A refused start ends with ``apb_pslverr``.
+start is accepted only while no fill or drop update has been taken since the
+core reset. The block must also be idle (init sweep ended, no BIST running,
+no request, slot, beat or completion live), or BIST would overwrite accepted
+writes that the write buffer still holds. With none taken the filter is
+empty, so no snoop, response or eviction can be live either. The check and
+the closing of ``mesh_req_ready`` and ``tracker_update_ready`` happen in the
+same core cycle. A refused start ends with ``apb_pslverr``.
 
 **Completions.** A request completes, in arrival order, once all its beats
 are taken, every fragment has its result and every write is acknowledged.
@@ -1373,7 +1376,13 @@ Targets
    * - throughput
      - one fragment a cycle (``fragments_per_kcycle`` at least 1000) with up
        to 64 fragments awaiting snoops
-     - workload run (1,000 with 6 fragment credits, commit e077420)
+     - workload run (1,000 with 6 fragment credits, commit e077420). Its 260
+       requests are writes of about 4 KB (64 or 65 lines), 90% coherent with about
+       one full line in five filled at a peer first, and every seventh is a
+       coherent write of 1 to 128 bytes to a line that peers read in the
+       background. Peers answer after 260 to 463 cycles, and at once for
+       the oldest snoops while 48 or more await answers. Memory acknowledges
+       after 10 to 60 cycles.
    * - latency
      - at most 7 cycles from the splitter's output to the result register,
        no snoop, no contention
