@@ -26,7 +26,7 @@ hazard that the block cannot close alone.
   invalid, and for a shared fill an owner has written back and keeps at most
   a clean copy. The block holds an update while a write or eviction of its
   line is live, for at most 16 cycles plus the time the live writes take to
-  go south, and takes at most one update every two cycles.
+  go south, and takes at most one update in three cycles.
 - **The memory controller** acknowledges every write once, in any order, with
   the write's tag. It returns a write's data to any read that it accepts
   after the write's transfer, even before it acknowledges the write.
@@ -262,7 +262,7 @@ inbound mesh channel carries no traffic during scan shift.
 
 Memory BIST runs on ``clk`` at speed and is started from APB by writing 1 to
 ``CONTROL.bist_start``. The start is refused unless the block is idle and no
-read-tracker update has been taken since the core reset, so the chip runs it
+fill or drop update has been taken since the core reset, so the chip runs it
 after a core reset and before the read tracker sends its first update.
 ``STATUS``, ``BIST_FAIL_SLICES``, ``BIST_FAIL_TOP`` and ``BIST_CYCLES`` give
 the result. A run takes 2,565 cycles on the bench.

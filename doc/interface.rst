@@ -357,7 +357,7 @@ already accepted, so that every accepted fill is sure of an entry for its
 victim. The entries are freed as the peer sockets answer the slice's
 back-invalidates, so such a wait ends without any other traffic. Updates are
 taken in order, so the updates offered after a held one wait with it. The
-block takes at most one update every two cycles. An update taken before a beat
+block takes at most one update in three cycles. An update taken before a beat
 is applied to the filter before that beat's lookup. An update taken after a
 beat can reach the filter first while that beat waits in the ingress register
 for a slice credit, so victims follow the order of arrival at the slice.
