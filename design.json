@@ -79,7 +79,7 @@
       "+test=updates",
       "+test=snoop_fill",
       "+test=bist_refusal",
-      "+test=core_reset",
+      "+test=core_reset +then=core_reset_answer",
       "+test=apb_reset",
       "+test=victims",
       "+test=victim_sets",

@@ -120,6 +120,7 @@ module bowerbird_tb;
 
   // ENVIRONMENT
   string test_name;
+  string next_test_name;
   logic [63:0] seed;
   random_source random;
   memory_image memory_contents;
@@ -2166,6 +2167,96 @@ module bowerbird_tb;
     drain(20000);
   endtask
 
+  // TEST: CORE RESET IN AN APB ANSWER
+  // rst_n falls inside the apb_clk cycle in which apb_pready is already high. The access must end with
+  // the core's answer or with apb_pslverr, and apb_prdata and apb_pslverr must not move between the edge
+  // that raised apb_pready and the edge at which the master samples. Every change of the two is timed,
+  // because the master's own sample lies half a nanosecond before that edge.
+  realtime answer_change_time = 0;
+
+  initial forever begin
+    @(apb_prdata or apb_pslverr);
+    answer_change_time = $realtime;
+  end
+
+  task automatic reset_in_answer(input bit write, input logic [11:0] address, input int offset_ns,
+                                 input logic [31:0] expected, input string what);
+    logic [31:0] value;
+    bit error;
+    int waits;
+    bit completed;
+    bit ready_seen;
+    realtime ready_edge;
+    realtime sample_edge;
+    logic [31:0] ready_data;
+    logic ready_error;
+    ready_seen = 0;
+    fork
+      apb_transfer(write, address, 32'h1, value, error, waits, completed);
+      begin
+        for (int edge_count = 0; edge_count < 70 && !ready_seen; edge_count++) begin
+          @(posedge apb_clk);
+          ready_edge = $realtime;
+          #(0.1ns);
+          ready_seen = apb_psel && apb_penable && apb_pready;
+        end
+        if (ready_seen) begin
+          ready_data = apb_prdata;
+          ready_error = apb_pslverr;
+          #((real'(offset_ns) - 0.1) * 1ns);
+          rst_n = 1'b0;
+          reset_neighbours();
+          @(posedge apb_clk);
+          sample_edge = $realtime;
+          if (answer_change_time > ready_edge && answer_change_time < sample_edge)
+            report_error($sformatf("%s: apb_prdata %h and apb_pslverr %0d at the ready edge changed %0.3f ns before the sampling edge, to %h and %0d",
+                                   what, ready_data, ready_error, (sample_edge - answer_change_time) / 1ns,
+                                   apb_prdata, apb_pslverr));
+        end
+      end
+    join
+    if (!ready_seen || !completed)
+      report_error($sformatf("%s: access to %h did not end with apb_pready", what, address));
+    else if (write && !error)
+      report_error($sformatf("%s: refused BIST start ended without apb_pslverr", what));
+    else if (!write && !error && value !== expected)
+      report_error($sformatf("%s: read %h from %h without apb_pslverr, expected %h", what, value, address,
+                             expected));
+    repeat (3) @(posedge apb_clk);
+  endtask
+
+  task automatic test_core_reset_answer();
+    int offsets [5] = '{1, 3, 5, 7, 9};
+    logic [31:0] status;
+    directed_settings();
+    reset_neighbours();
+    start_up();
+
+    // STATUS read
+    foreach (offsets[i]) begin
+      expect_read(STATUS_OFFSET, 32'h1, '1, "STATUS ahead of a core reset");
+      reset_in_answer(0, STATUS_OFFSET, offsets[i], 32'h1,
+                      $sformatf("STATUS read, rst_n %0d ns into the ready cycle", offsets[i]));
+      core_reset_release();
+      wait_ports_open();
+    end
+
+    // BIST start refused by the init sweep
+    core_reset_assert();
+    wait_cycles(20);
+    foreach (offsets[i]) begin
+      core_reset_release();
+      status_after_release($sformatf("STATUS ahead of a start refusal, rst_n %0d ns", offsets[i]), status);
+      if (status[INIT_DONE])
+        report_error("the init sweep ended before the start could be refused");
+      reset_in_answer(1, CONTROL_OFFSET, offsets[i], '0,
+                      $sformatf("refused BIST start, rst_n %0d ns into the ready cycle", offsets[i]));
+    end
+    core_reset_release();
+    wait_ports_open();
+    expect_read(STATUS_OFFSET, 32'h1, '1, "STATUS after the resets in an answer");
+  endtask
+
   // ASSERTIONS AFTER RESET
   // The slices take the core reset from a register in the spine, so a gate-level run that starts every
   // register at one gives them a released reset until the first clock edge. The design's assertions are
@@ -2212,7 +2303,18 @@ module bowerbird_tb;
     rst_n = 1'b0;
     apb_rst_n = 1'b0;
 
-    case (test_name)
+    run_test(test_name);
+    if ($value$plusargs("then=%s", next_test_name)) begin
+      $display("INFO then test %s", next_test_name);
+      run_test(next_test_name);
+    end
+
+    finish_test();
+  end
+
+  // The bench is held to twelve runs, so a short test can follow another in one run.
+  task automatic run_test(string name);
+    case (name)
       "workload": test_workload();
       "bist": test_bist();
       "ordering": test_ordering();
@@ -2225,11 +2327,10 @@ module bowerbird_tb;
       "evictions": test_evictions();
       "victim_sets": test_victim_sets();
       "snoop_queue": test_snoop_queue();
-      default: report_error($sformatf("unknown test %s", test_name));
+      "core_reset_answer": test_core_reset_answer();
+      default: report_error($sformatf("unknown test %s", name));
     endcase
-
-    finish_test();
-  end
+  endtask
 
   task automatic finish_test();
     if (rst_n)
