@@ -20,8 +20,8 @@ module apb_slave (
   output logic        request_write,
   output logic        request_bit,
   input  logic        acknowledge,        // core domain
-  input  logic [31:0] read_data,          // core domain, steady while acknowledge is high
-  input  logic        error               // core domain, steady while acknowledge is high
+  input  logic [31:0] read_data,          // core domain, steady from acknowledge until the next request
+  input  logic        error               // core domain, steady from acknowledge until the next request
 );
 
   localparam logic [31:0] ID = 32'h4248_0001;

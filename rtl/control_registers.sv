@@ -73,24 +73,21 @@ module control_registers (
   end
 
   // ANSWER
-  // Read data and error stay steady from access_done until the next access, while the APB side reads them.
-  // The read data's gate opens in reset too, since its reset is synchronous.
+  // Read data and error have no reset and load only for an access that the crossing offers, which it
+  // never does in reset. They stay steady from access_done until the next access, because the APB side
+  // can still complete an access with them for up to two apb_clk cycles after rst_n falls.
   clock_gate u_answer_gate (
     .clk         (clk),
-    .enable      (!reset_n || access_valid),
+    .enable      (access_valid),
     .test_enable (scan_enable),
     .gated_clk   (answer_clk)
   );
 
-  always_ff @(posedge answer_clk) begin
-    if (!reset_n)
-      access_read_data <= '0;
-    else
-      access_read_data <= access_write ? '0 : read_value;
-  end
+  always_ff @(posedge answer_clk)
+    access_read_data <= access_write ? '0 : read_value;
 
   always_ff @(posedge clk) begin
-    if (!reset_n || access_valid)
+    if (access_valid)
       access_error <= 1'b0;
     else if (start_done)
       access_error <= start_refused;

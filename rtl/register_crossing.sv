@@ -29,8 +29,9 @@ module register_crossing (
 
   // HANDSHAKE
   // The APB side holds the access fields from the rise of request until acknowledge falls, so they are
-  // read directly once request_seen is high.
-  assign access_valid = request_seen && !acknowledge && !busy;
+  // read directly once request_seen is high. A reset clears acknowledge while request can still be high,
+  // so no access is offered in reset, where it would overwrite the answer that the APB side may be reading.
+  assign access_valid = reset_n && request_seen && !acknowledge && !busy;
   assign access_write = request_write;
   assign access_register = request_register;
   assign access_bit = request_bit;

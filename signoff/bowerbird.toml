@@ -99,7 +99,7 @@ reason = "held from the rise of request until acknowledge falls, and read by the
 scheme = "qualified"
 from = ["u_control_registers.access_read_data", "u_control_registers.access_error"]
 to = ["apb_prdata", "apb_pslverr"]
-reason = "held by the core while acknowledge is high, and driven onto the APB bus only in an access that the synchronized acknowledge completes"
+reason = "kept out of the core reset and loaded only when the core serves a request, which it never does in reset. They hold from the rise of acknowledge until request has fallen and the core serves the next one, and reach the APB bus only in the access that the synchronized acknowledge completes, which drops request at its last edge. A core reset shorter than four apb_clk cycles is the exception (Bowerbird-HA interfaces, Resets)"
 
 # SCAN INPUTS
 [[crossing]]

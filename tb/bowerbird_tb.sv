@@ -2215,6 +2215,7 @@ module bowerbird_tb;
         end
       end
     join
+    $display("INFO %s: ended with apb_prdata %h apb_pslverr %0d", what, value, error);
     if (!ready_seen || !completed)
       report_error($sformatf("%s: access to %h did not end with apb_pready", what, address));
     else if (write && !error)
