@@ -654,3 +654,98 @@ passes the 10-entry multiplexer and the write forwarding into the copy in
 one cycle. Neither path has been timed. We ran no four-state simulation of
 the slice or the top with traffic, and did not run the protocol models. The
 workload ran on the default seed only.
+
+Review of the register answer under a core reset
+------------------------------------------------
+
+The APB side of the register crossing completes an access from its
+synchronized copies of ``acknowledge`` and of the core reset, which keep
+their old values for one to two ``apb_clk`` cycles after ``rst_n`` falls,
+and it drives ``apb_prdata`` and ``apb_pslverr`` straight from the core's
+``access_read_data`` and ``access_error``. Those two registers were cleared
+at the first ``clk`` edge of a core reset. Commit 4f0a6ea keeps them out of
+the core reset, loads them only for an access that the crossing offers, and
+has ``register_crossing`` offer none while its reset is asserted. We read
+``apb_slave``, ``register_crossing``, ``control_registers``, the
+synchronizers and the start check of ``bist_controller`` against
+"Bowerbird-HA interfaces" (sections "Registers" and "Resets") and the
+qualified crossing in the top's sign-off configuration.
+
+The bench test ``core_reset_answer`` (run after ``core_reset`` in one run)
+drops ``rst_n`` 1, 3, 5, 7 and 9 ns into the ``apb_clk`` cycle in which
+``apb_pready`` is already high, for a ``STATUS`` read answered with
+0x00000001 and for a BIST start that the init sweep refused. It times every
+change of ``apb_prdata`` and ``apb_pslverr`` up to the edge that ends the
+access. We also ran it on two copies of the RTL, which are not kept:
+
+- With only ``control_registers`` changed, four reads and four starts
+  still fail. In reset the crossing cleared ``acknowledge`` while the
+  synchronized request was still high, offered the access again and
+  reloaded the answer with the reset's ``STATUS``. The 9 ns cases pass,
+  because the reload comes after the ending edge.
+- With ``rst_n`` low for 2 ns only, the core serves the access a second
+  time after the release. The read data and the refused start's
+  ``apb_pslverr`` change before the ending edge in the 1, 3 and 5 ns cases
+  (R31). The copy's 9 ns cases checked the wrong edge and tell nothing.
+
+In these cases no fault was found, by reading:
+
+- Reset before the acknowledge is seen. The core clears ``acknowledge``.
+  If the first synchronizer stage has caught it, the access ends with the
+  answer, which is already held, and otherwise it ends with
+  ``apb_pslverr`` once the APB side sees the reset.
+- Refused start. ``access_error`` is set from ``start_refused`` one cycle
+  before ``access_done``, so it is steady before ``acknowledge`` rises. A
+  ``start_done`` in the first reset cycle can still load it, but that
+  access never raises ``acknowledge`` and ends with ``apb_pslverr``.
+- ``clk`` stopped. Without edges the answer cannot move, and the APB side
+  sees the reset through its own clock.
+- Power-on. The answer registers are unknown until the first access, and
+  ``apb_slave`` selects them only in an access that the acknowledge
+  completes. ``make reset-xcheck`` passes after 1,344 core cycles with a
+  known ``STATUS`` read, and ``make reset-xcheck-bad`` still rejects its
+  case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 8 32 18
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R30
+     - A ``STATUS`` read reads 0x00000001 and ``apb_pready`` is high. If
+       ``rst_n`` falls in that ``apb_clk`` cycle, the core clears the read
+       data at its next edge, and the access ends with ``apb_prdata``
+       0x00000000 and no ``apb_pslverr``. The data moves inside the sampled
+       cycle, 0.69 ns before the edge when ``rst_n`` falls 9 ns in. A
+       refused BIST start loses its ``apb_pslverr`` the same way.
+     - serious
+     - ``access_read_data`` and ``access_error`` have no reset and load
+       only on ``access_valid``, which ``register_crossing`` holds low in
+       reset. The qualified crossing's reason says so.
+     - bench run ``test=core_reset,then=core_reset_answer`` (10 cases,
+       failed with 19 errors before the fix)
+   * - R31
+     - ``rst_n`` low for 2 ns while an access is in its last cycle. The
+       reset synchronizer releases before the APB side has seen the reset,
+       the core serves the still-raised request again, and a read's data
+       changes before the ending edge. A repeated BIST start is refused by
+       the init sweep, but its ``apb_pslverr`` falls and rises again in the
+       last cycle.
+     - minor (``rst_n`` is the channel reset, and a short pulse is not a
+       use of it)
+     - None in the RTL. "Bowerbird-HA interfaces", section "Resets", asks
+       for ``rst_n`` to stay low for at least 40 ns when it falls during an
+       access to a core register: the APB side drops the request at most
+       three ``apb_clk`` cycles after ``rst_n`` falls, and the core sees
+       that within three ``clk`` cycles.
+     - the 2 ns copy of the test above, not kept
+
+We did not run gate-level simulation, synthesis, equivalence, the crossing
+check or timing on the change. The answer's clock gate now takes
+``access_valid`` with the reset term inside it, and the 33 answer registers
+lose their reset multiplexers. The 40 ns bound was worked by hand and is not
+simulated near its edge.

@@ -478,6 +478,20 @@ While the core is in reset, as seen through its synchronizer in the
 cycle with ``apb_pslverr``, and both sides of the crossing are cleared. This
 holds with ``clk`` running or stopped. ``ID`` stays readable.
 
+The APB side sees ``rst_n`` fall one to two ``apb_clk`` cycles late. An access
+that the core has already answered can end in that time, and it then ends
+with the core's answer (the read data without ``apb_pslverr``, or
+``apb_pslverr`` for a refused BIST start). An access that the core has not yet
+answered ends with ``apb_pslverr``. In both cases ``apb_prdata`` and
+``apb_pslverr`` do not change from the ``apb_clk`` edge that raises
+``apb_pready`` until the edge that ends the access.
+
+These outcomes need ``rst_n`` to stay low for at least four ``apb_clk``
+cycles (40 ns) when it falls during an access to a core register. After a
+shorter reset the core can serve the same access again. A read can then end
+with either answer, and ``apb_prdata`` can change in the access's last cycle.
+A repeated BIST start is refused, because the init sweep has not ended.
+
 Pass-through
 ------------
 
@@ -548,3 +562,6 @@ Where requests meet
      - Core traffic is not disturbed; the access in flight is dropped.
    * - APB access during core reset
      - Ends at once with ``apb_pslverr``, except ``ID``.
+   * - Core reset while the core's answer to an APB access is on its way
+     - Ends with that answer or with ``apb_pslverr``, steady from the edge
+       that raises ``apb_pready`` to the edge that ends the access.

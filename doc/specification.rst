@@ -132,7 +132,9 @@ along the spine.
 Both levels are timed in all three modes. The crossing between ``apb_clk``
 and ``clk`` is a four-phase request and acknowledge on level signals through
 two-flop synchronizers, with the address and data held steady while the
-request is up. Its paths are bounded by a maximum delay, not timed as
+request is up. The core's answer (read data and error) is held in registers
+without reset from the rise of the acknowledge until the core serves the
+next request. Its paths are bounded by a maximum delay, not timed as
 synchronous paths.
 
 Resets
@@ -144,9 +146,9 @@ it on the second clock edge after the pin rises. In ``test_mode`` the
 synchronizers pass the pin straight through. These two synchronizers hold the
 only flops with an asynchronous reset. Every other flop has a synchronous
 reset on a synchronizer output, or no reset (pass-through, write-buffer and
-merge-buffer data, queue payloads). The port-visible behaviour is in the
-"Resets" section of "Bowerbird-HA interfaces". Inside the block a reset acts
-as follows.
+merge-buffer data, queue payloads, the register crossing's answer). The
+port-visible behaviour is in the "Resets" section of "Bowerbird-HA
+interfaces". Inside the block a reset acts as follows.
 
 **Core reset alone** (``rst_n`` low, ``apb_rst_n`` high)
 
@@ -169,6 +171,11 @@ as follows.
   access cycle with ``apb_pslverr`` and both sides of the crossing are
   cleared. The core synchronizer's output falls without a ``clk`` edge, so
   this also holds with ``clk`` stopped. ``ID`` stays readable.
+- That copy falls one to two ``apb_clk`` cycles after ``rst_n``, and until
+  then the APB side can complete an access with the core's answer. The
+  crossing therefore offers the core registers no access while the core is
+  in reset, and the answer registers keep their value through the reset.
+  They are loaded again only when the core serves the next request.
 - After release each slice writes all 256 sets of its 8 ways to zero and
   clears its NRU bits, which takes 257 cycles. It then pulses ``frag_credit``
   six times and raises ``update_ready`` and ``bist_ready``. The top raises
@@ -179,8 +186,9 @@ as follows.
 **APB reset alone** (``apb_rst_n`` low, ``rst_n`` high)
 
 - The APB slave and the APB side of the crossing are cleared. The core side
-  of the crossing sees the APB reset through a two-flop synchronizer on
-  ``clk`` and is cleared as well.
+  of the crossing has no APB reset. It sees the request fall through its
+  two-flop synchronizer on ``clk``, ends an access that it has started, and
+  then drops its acknowledge.
 - An access in flight is dropped without a response. A write whose request
   had already reached the core keeps its effect, and one that had not has
   none. Software reads ``STATUS`` after the reset to tell which.
@@ -1086,6 +1094,13 @@ ECO on the routed database cannot carry:
 - the input queue took a head register (commit fc2f711), for the setup miss
   that the 10-entry head multiplexer caused in the routed slice
   (slice-route-11).
+
+One more change answers a fault of function rather than a sign-off miss.
+The register crossing's 33 answer registers lost their core reset, and the
+crossing offers no access while the core is in reset (commit 4f0a6ea), so
+that an APB access that ends during a core reset carries the core's answer
+(section "Resets"). It touches only the top, which is rebuilt on it, and
+leaves the slice as it was.
 
 Any other change to the RTL is made as an ECO on the frozen design's
 database.

@@ -28,8 +28,10 @@ of `make signoff` from a clean checkout has been recorded.
 - The RTL now has six fragment credits a slice and a 10-entry input queue
   (commit e077420), for the throughput goal, and a head register in that
   queue (commit fc2f711), for the setup miss that the larger queue caused.
-  The specification's "Floorplan" section lists these with the two earlier
-  changes made after the RTL freeze.
+  The register crossing's answer registers have no core reset (commit
+  4f0a6ea), so that an APB access that ends during a core reset carries the
+  core's answer. The specification's "Floorplan" section lists these with the
+  two earlier changes made after the RTL freeze.
 - The slice, `snoop_slice`, is **signed off** on the current RTL
   (`SIGNOFF PASS`, 28 passed, run slice-route-13 at commit 78d09d1, 3
   threads): setup +16.2 ps, hold +17.0 ps, port-register skew 9.0 of 50 ps,
