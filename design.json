@@ -78,13 +78,13 @@
       "+test=ordering",
       "+test=updates",
       "+test=snoop_fill",
-      "+test=bist_refusal",
       "+test=core_reset",
       "+test=apb_reset",
       "+test=victims",
       "+test=victim_sets",
       "+test=evictions",
-      "+test=snoop_queue"
+      "+test=snoop_queue",
+      "+test=line_waits"
     ]
   },
   "spec": "doc/specification.rst",

@@ -94,7 +94,7 @@ route (top-grt-7, no overflow) and the utilization of the routed slice
      - serious
      - A BIST start ends with ``apb_pslverr`` once any update has been taken
        since the last core reset.
-     - bench run ``bist_refusal``, start after an update is refused and the
+     - bench run ``bist`` (refusals), start after an update is refused and the
        filter still snoops socket 3
    * - R7
      - ``rst_n`` falls between clock edges. Ready outputs from synchronously
@@ -176,7 +176,7 @@ route (top-grt-7, no overflow) and the utilization of the routed slice
        completion live. The check is made in the same core cycle in which
        ``mesh_req_ready`` and ``tracker_update_ready`` close, and a refused
        start ends with ``apb_pslverr``.
-     - bench run ``bist_refusal``, start while a write waits for south
+     - bench run ``bist`` (refusals), start while a write waits for south
        credits is refused and the data still reaches memory
    * - R14
      - Socket 1 owns X. A fill of X for socket 2 is sent, and the read

@@ -10,10 +10,16 @@ module slice_eviction_buffer
   input  logic [LINE_BITS-1:0] allocate_line,
   input  logic [SOCKETS-1:0]   allocate_targets,
   output logic [1:0]           allocate_index,
+  output logic                 allocate_follows,    // an older eviction of the line is ahead
 
   // LINE MATCH
   input  logic [LINE_BITS-1:0] match_line,
   output logic [EVICTIONS-1:0] match,
+
+  // DEFERRED SNOOPS
+  output logic                 owed,
+  output logic [1:0]           owed_index,
+  input  logic                 owed_taken,
 
   // SNOOP READ
   input  logic [1:0]           snoop_index,
@@ -39,10 +45,12 @@ module slice_eviction_buffer
   logic [EVICTIONS-1:0][SOCKETS-1:0]   entry_waiting;
   logic [EVICTIONS-1:0][EVICTIONS-1:0] entry_follows;   // older evictions of the line still ahead
   logic [EVICTIONS-1:0]                entry_dirty;
+  logic [EVICTIONS-1:0]                entry_owed;      // back-invalidate not yet handed to the snoop unit
 
   logic [SOCKETS-1:0]   response_bit;
   logic [EVICTIONS-1:0] same_line;
   logic [EVICTIONS-1:0] retiring;
+  logic [EVICTIONS-1:0] owed_ready;
 
   // FREE ENTRY
   always_comb begin
@@ -100,9 +108,34 @@ module slice_eviction_buffer
     end
   end
 
+  assign allocate_follows = (same_line & ~retiring) != '0;
+
   for (genvar entry = 0; entry < EVICTIONS; entry++) begin : g_done
-    assign done[entry] = entry_valid[entry] & (entry_waiting[entry] == '0) & (entry_follows[entry] == '0);
+    assign done[entry] = entry_valid[entry] & (entry_waiting[entry] == '0) & (entry_follows[entry] == '0)
+                       & ~entry_owed[entry];
   end
+
+  // DEFERRED SNOOPS
+  // An eviction behind an older one of its line sends its back-invalidate
+  // only after that one has retired, so a dirty answer never holds a merge
+  // line while it waits for the older eviction's answers.
+  always_ff @(posedge clk) begin
+    for (int entry = 0; entry < EVICTIONS; entry++) begin
+      if (!rst_n)
+        entry_owed[entry] <= 1'b0;
+      else if (allocate && allocate_index == 2'(entry))
+        entry_owed[entry] <= allocate_follows;
+      else if (owed_taken && owed_index == 2'(entry))
+        entry_owed[entry] <= 1'b0;
+    end
+  end
+
+  for (genvar entry = 0; entry < EVICTIONS; entry++) begin : g_owed
+    assign owed_ready[entry] = entry_valid[entry] & entry_owed[entry] & (entry_follows[entry] == '0);
+  end
+
+  assign owed = owed_ready != '0;
+  assign owed_index = owed_ready[0] ? 2'd0 : owed_ready[1] ? 2'd1 : owed_ready[2] ? 2'd2 : 2'd3;
 
   // LINE MATCH
   for (genvar entry = 0; entry < EVICTIONS; entry++) begin : g_match
@@ -116,5 +149,6 @@ module slice_eviction_buffer
 
   // CHECKS
   assert property (@(posedge clk) disable iff (!rst_n) !allocate || !entry_valid[allocate_index]);
+  assert property (@(posedge clk) disable iff (!rst_n) !owed_taken || owed_ready[owed_index]);
 
 endmodule

@@ -11,6 +11,9 @@ module slice_fragment_queue
   input  logic [6:0]                      allocate_slot,
   input  logic [SOCKETS-1:0]              allocate_targets,
   input  logic [EVICTIONS-1:0]            allocate_evictions,
+  input  logic                            allocate_follows,       // an older fragment of the line is ahead
+  input  logic [4:0]                      allocate_predecessor,
+  input  logic                            allocate_deferred,      // snoop held until nothing of the line is ahead
   output logic [4:0]                      allocate_index,
 
   // EVICTIONS OF THE SAME LINE
@@ -20,6 +23,12 @@ module slice_fragment_queue
   // LINE MATCH
   input  logic [LINE_BITS-1:0]            match_line,
   output logic                            match,
+  output logic [4:0]                      match_youngest,
+
+  // DEFERRED SNOOPS
+  output logic                            owed,
+  output logic [4:0]                      owed_index,
+  input  logic                            owed_taken,
 
   // SNOOP READ
   input  logic [4:0]                      snoop_index,
@@ -53,9 +62,16 @@ module slice_fragment_queue
   logic [DEPTH-1:0][SOCKETS-1:0]   entry_waiting;     // targets not yet answered
   logic [DEPTH-1:0][EVICTIONS-1:0] entry_evictions;   // evictions of the line still ahead
   logic [DEPTH-1:0]                entry_dirty;
+  logic [DEPTH-1:0]                entry_youngest;    // last fragment of its line to arrive
+  logic [DEPTH-1:0]                entry_follows;     // older fragment of the line still ahead
+  logic [DEPTH-1:0][4:0]           entry_predecessor;
+  logic [DEPTH-1:0]                entry_owed;        // snoop not yet handed to the snoop unit
 
   logic [SOCKETS-1:0]   response_bit;
   logic [EVICTIONS-1:0] retiring;
+  logic [DEPTH-1:0]     line_match;
+  logic [DEPTH-1:0]     ahead;
+  logic [DEPTH-1:0]     owed_ready;
 
   // FREE ENTRY
   always_comb begin
@@ -110,15 +126,69 @@ module slice_fragment_queue
     end
   end
 
+  // OLDER FRAGMENTS OF THE LINE
+  // A fragment records the youngest older fragment of its line, so the
+  // fragments of one line form a chain, and each is done only from the cycle
+  // after the one ahead of it has retired. The result arbiter grants by
+  // position, so this keeps results of one line in arrival order.
+  always_ff @(posedge clk) begin
+    for (int entry = 0; entry < DEPTH; entry++) begin
+      if (allocate && allocate_index == 5'(entry)) begin
+        entry_youngest[entry] <= 1'b1;
+        entry_follows[entry] <= allocate_follows && !(retire && retire_index == allocate_predecessor);
+        entry_predecessor[entry] <= allocate_predecessor;
+      end else begin
+        if (allocate && allocate_follows && allocate_predecessor == 5'(entry))
+          entry_youngest[entry] <= 1'b0;
+        if (retire && retire_index == entry_predecessor[entry])
+          entry_follows[entry] <= 1'b0;
+      end
+    end
+  end
+
   for (genvar entry = 0; entry < DEPTH; entry++) begin : g_done
-    assign done[entry] = entry_valid[entry] & (entry_waiting[entry] == '0) & (entry_evictions[entry] == '0);
+    assign ahead[entry] = entry_follows[entry] | (entry_evictions[entry] != '0);
+    assign done[entry] = entry_valid[entry] & (entry_waiting[entry] == '0) & ~ahead[entry] & ~entry_owed[entry];
+  end
+
+  // DEFERRED SNOOPS
+  // A hit that has something of its line ahead sends its snoop only once
+  // nothing is left ahead. Its dirty answer then never holds a merge line
+  // while it waits for another answer.
+  always_ff @(posedge clk) begin
+    for (int entry = 0; entry < DEPTH; entry++) begin
+      if (!rst_n)
+        entry_owed[entry] <= 1'b0;
+      else if (allocate && allocate_index == 5'(entry))
+        entry_owed[entry] <= allocate_deferred;
+      else if (owed_taken && owed_index == 5'(entry))
+        entry_owed[entry] <= 1'b0;
+    end
+  end
+
+  assign owed_ready = entry_valid & entry_owed & ~ahead;
+  assign owed = owed_ready != '0;
+
+  always_comb begin
+    owed_index = '0;
+    for (int entry = DEPTH - 1; entry >= 0; entry--) begin
+      if (owed_ready[entry])
+        owed_index = 5'(entry);
+    end
   end
 
   // LINE MATCH
+  for (genvar entry = 0; entry < DEPTH; entry++) begin : g_match
+    assign line_match[entry] = entry_valid[entry] & (entry_line[entry] == match_line);
+  end
+
+  assign match = line_match != '0;
+
   always_comb begin
-    match = 1'b0;
+    match_youngest = '0;
     for (int entry = 0; entry < DEPTH; entry++) begin
-      match = match | (entry_valid[entry] & (entry_line[entry] == match_line));
+      if (line_match[entry] && entry_youngest[entry])
+        match_youngest = 5'(entry);
     end
   end
 
@@ -144,5 +214,7 @@ module slice_fragment_queue
 
   // CHECKS
   assert property (@(posedge clk) disable iff (!rst_n) !allocate || (entry_valid & (DEPTH'(1) << allocate_index)) == '0);
+  assert property (@(posedge clk) disable iff (!rst_n) !match || $onehot(line_match & entry_youngest));
+  assert property (@(posedge clk) disable iff (!rst_n) !owed_taken || owed_ready[owed_index]);
 
 endmodule

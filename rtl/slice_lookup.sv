@@ -15,6 +15,8 @@ module slice_lookup
   input  logic [1:0]                      head_kind,
   input  logic [2:0]                      head_socket,
   input  logic [EVICTIONS-1:0]            head_evictions,     // evictions of the head's line
+  input  logic                            head_follows,       // an older fragment of the line is queued
+  input  logic [4:0]                      head_predecessor,
   input  logic                            line_blocked,
   input  logic                            hold,
   output logic                            issue,
@@ -23,6 +25,7 @@ module slice_lookup
   input  logic                            fill_arrival,
   output logic                            fill_room,
   input  logic                            fragment_release,
+  input  logic [4:0]                      fragment_release_index,
   input  logic                            eviction_release,
   input  logic [1:0]                      eviction_release_index,
 
@@ -46,6 +49,9 @@ module slice_lookup
   output logic                            action_allocate,
   output logic                            action_snoop,
   output logic [EVICTIONS-1:0]            action_evictions,
+  output logic                            action_follows,
+  output logic [4:0]                      action_predecessor,
+  output logic                            action_deferred,
   output logic                            action_evict,
   output logic [LINE_BITS-1:0]            action_line,
   output logic [6:0]                      action_slot,
@@ -66,6 +72,8 @@ module slice_lookup
   logic [2:0]                      read_socket;
   logic                            read_reserved;
   logic [EVICTIONS-1:0]            read_evictions;
+  logic                            read_follows;
+  logic [4:0]                      read_predecessor;
   logic [7:0]                      read_set;
 
   // COMPARE STAGE
@@ -78,6 +86,8 @@ module slice_lookup
   logic [2:0]                      compare_socket;
   logic                            compare_reserved;
   logic [EVICTIONS-1:0]            compare_evictions;
+  logic                            compare_follows;
+  logic [4:0]                      compare_predecessor;
   logic [7:0]                      compare_set;
   logic [WAYS-1:0][ENTRY_BITS-1:0] compare_entries;   // read register
   logic [WAYS-1:0]                 compare_nru;
@@ -104,7 +114,7 @@ module slice_lookup
   logic       head_reserve;
 
   assign head_set = {head_line[9:4], head_line[1:0]};
-  assign head_reserve = head_coherent | (~head_update & (head_evictions != '0));
+  assign head_reserve = head_coherent | (~head_update & ((head_evictions != '0) | head_follows));
 
   // The head waits while a lookup of its set is in the read or compare
   // stage, since that lookup may still write the set. A noncoherent head
@@ -156,9 +166,10 @@ module slice_lookup
     );
   end
 
-  // EVICTIONS ALREADY FINISHED
+  // ENTRIES ALREADY RETIRED
   // A fragment of a line under eviction carries the eviction entries that it
-  // must follow, and drops each one as it retires.
+  // must follow, and drops each one as it retires. It drops the older
+  // fragment of its line in the same way.
   logic [EVICTIONS-1:0] retiring;
 
   assign retiring = eviction_release ? (EVICTIONS'(1) << eviction_release_index) : '0;
@@ -180,6 +191,8 @@ module slice_lookup
     read_socket <= head_socket;
     read_reserved <= head_reserve;
     read_evictions <= head_evictions & ~retiring;
+    read_follows <= head_follows & ~(fragment_release & (fragment_release_index == head_predecessor));
+    read_predecessor <= head_predecessor;
   end
 
   assign read_set = {read_line[9:4], read_line[1:0]};
@@ -202,6 +215,8 @@ module slice_lookup
     compare_socket <= read_socket;
     compare_reserved <= read_reserved;
     compare_evictions <= read_evictions & ~retiring;
+    compare_follows <= read_follows & ~(fragment_release & (fragment_release_index == read_predecessor));
+    compare_predecessor <= read_predecessor;
     compare_entries <= read_data;
     compare_nru <= nru_read_bits;
   end
@@ -312,8 +327,13 @@ module slice_lookup
   logic [WAYS-1:0]       nru_marked;
   logic [WAYS-1:0]       nru_next;
 
+  logic                  compare_ahead;
+  logic                  follows_now;
+
+  assign follows_now = compare_follows & ~(fragment_release & (fragment_release_index == compare_predecessor));
+  assign compare_ahead = ((compare_evictions & ~retiring) != '0) | follows_now;
   assign fragment_hit = compare_coherent & hit;
-  assign fragment_park = ~compare_update & (compare_evictions & ~retiring) != '0;
+  assign fragment_park = ~compare_update & compare_ahead;
   assign write_way = hit ? way_match : victim_way;
   assign write_entry = ~compare_update ? '0 : hit ? update_entry : allocate_entry;
   assign nru_marked = compare_nru | write_way;
@@ -333,7 +353,7 @@ module slice_lookup
       action_nru <= compare_valid & update_write;
       action_result <= compare_valid & ~compare_update & ~fragment_hit & ~fragment_park;
       action_allocate <= compare_valid & (fragment_hit | fragment_park);
-      action_snoop <= compare_valid & fragment_hit;
+      action_snoop <= compare_valid & fragment_hit & ~compare_ahead;
       action_evict <= compare_valid & evict;
     end
   end
@@ -347,6 +367,9 @@ module slice_lookup
     action_slot <= compare_slot;
     action_targets <= evict ? victim_entry[SOCKETS-1:0] : fragment_hit ? hit_presence : '0;
     action_evictions <= compare_evictions & ~retiring;
+    action_follows <= follows_now;
+    action_predecessor <= compare_predecessor;
+    action_deferred <= fragment_hit & compare_ahead;
   end
 
   assign nru_write = action_nru;

@@ -15,6 +15,14 @@ module slice_snoop_unit
   input  logic [6:0]           action_slot,
   input  logic [SOCKETS-1:0]   action_targets,
 
+  // DEFERRED SNOOPS
+  input  logic                 fragment_owed,
+  input  logic [4:0]           fragment_owed_index,
+  output logic                 fragment_owed_taken,
+  input  logic                 eviction_owed,
+  input  logic [1:0]           eviction_owed_index,
+  output logic                 eviction_owed_taken,
+
   // WAITING SNOOPS
   output logic [4:0]           fragment_read_index,
   input  logic [LINE_BITS-1:0] fragment_read_line,
@@ -59,13 +67,25 @@ module slice_snoop_unit
   assign fresh = fragment_snoop | eviction_snoop;
   assign fresh_index = eviction_snoop ? {3'b000, eviction_index} : fragment_index;
   assign pending = count != '0;
-  assign push = fresh & (pending | ~ready);
   assign pop = ready & pending;
+
+  // A deferred snoop always joins the queue, and only in a cycle without a
+  // new snoop, as the queue takes one index a cycle.
+  logic       deferred;
+  logic       deferred_eviction;
+  logic [4:0] deferred_index;
+
+  assign deferred = ~fresh & (fragment_owed | eviction_owed);
+  assign deferred_eviction = eviction_owed;
+  assign deferred_index = eviction_owed ? {3'b000, eviction_owed_index} : fragment_owed_index;
+  assign eviction_owed_taken = deferred & eviction_owed;
+  assign fragment_owed_taken = deferred & ~eviction_owed;
+  assign push = (fresh & (pending | ~ready)) | deferred;
 
   always_ff @(posedge clk) begin
     if (push) begin
-      waiting_eviction[write_pointer] <= eviction_snoop;
-      waiting_index[write_pointer] <= fresh_index;
+      waiting_eviction[write_pointer] <= fresh ? eviction_snoop : deferred_eviction;
+      waiting_index[write_pointer] <= fresh ? fresh_index : deferred_index;
     end
   end
 

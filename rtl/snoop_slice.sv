@@ -185,6 +185,7 @@ module snoop_slice
 
   // LOOKUP PIPELINE
   logic                 fragment_match;
+  logic [4:0]           fragment_match_youngest;
   logic [EVICTIONS-1:0] eviction_match;
   logic                 hold;
   logic                 fragment_retire;
@@ -200,6 +201,9 @@ module snoop_slice
   logic                 action_allocate;
   logic                 action_snoop;
   logic [EVICTIONS-1:0] action_evictions;
+  logic                 action_follows;
+  logic [4:0]           action_predecessor;
+  logic                 action_deferred;
   logic                 action_evict;
   logic [LINE_BITS-1:0] action_line;
   logic [6:0]           action_slot;
@@ -226,12 +230,15 @@ module snoop_slice
     .head_kind              (head_kind),
     .head_socket            (head_socket),
     .head_evictions         (eviction_match),
+    .head_follows           (fragment_match),
+    .head_predecessor       (fragment_match_youngest),
     .line_blocked           (line_blocked),
     .hold                   (hold),
     .issue                  (issue),
     .fill_arrival           (update_valid_q & ~update_kind_q[1]),
     .fill_room              (fill_room),
     .fragment_release       (fragment_retire),
+    .fragment_release_index (fragment_retire_index),
     .eviction_release       (eviction_retire),
     .eviction_release_index (eviction_retire_index),
     .nru_read_set           (nru_read_set),
@@ -249,6 +256,9 @@ module snoop_slice
     .action_allocate        (action_allocate),
     .action_snoop           (action_snoop),
     .action_evictions       (action_evictions),
+    .action_follows         (action_follows),
+    .action_predecessor     (action_predecessor),
+    .action_deferred        (action_deferred),
     .action_evict           (action_evict),
     .action_line            (action_line),
     .action_slot            (action_slot),
@@ -287,6 +297,9 @@ module snoop_slice
   logic [4:0]                      fragment_retire_index;
   logic [6:0]                      fragment_retire_slot;
   logic                            fragment_retire_dirty;
+  logic                            fragment_owed;
+  logic [4:0]                      fragment_owed_index;
+  logic                            fragment_owed_taken;
 
   slice_fragment_queue u_fragment_queue (
     .clk                   (clk),
@@ -296,11 +309,18 @@ module snoop_slice
     .allocate_slot         (action_slot),
     .allocate_targets      (action_targets),
     .allocate_evictions    (action_evictions),
+    .allocate_follows      (action_follows),
+    .allocate_predecessor  (action_predecessor),
+    .allocate_deferred     (action_deferred),
     .allocate_index        (fragment_allocate_index),
     .eviction_retire       (eviction_retire),
     .eviction_retire_index (eviction_retire_index),
     .match_line            (head_line),
     .match                 (fragment_match),
+    .match_youngest        (fragment_match_youngest),
+    .owed                  (fragment_owed),
+    .owed_index            (fragment_owed_index),
+    .owed_taken            (fragment_owed_taken),
     .snoop_index           (fragment_snoop_index),
     .snoop_line            (fragment_snoop_line),
     .snoop_targets         (fragment_snoop_targets),
@@ -323,6 +343,10 @@ module snoop_slice
   logic [SOCKETS-1:0]   eviction_snoop_targets;
   logic [EVICTIONS-1:0] eviction_done;
   logic                 eviction_retire_dirty;
+  logic                 eviction_allocate_follows;
+  logic                 eviction_owed;
+  logic [1:0]           eviction_owed_index;
+  logic                 eviction_owed_taken;
 
   slice_eviction_buffer u_eviction_buffer (
     .clk              (clk),
@@ -331,6 +355,10 @@ module snoop_slice
     .allocate_line    (action_line),
     .allocate_targets (action_targets),
     .allocate_index   (eviction_allocate_index),
+    .allocate_follows (eviction_allocate_follows),
+    .owed             (eviction_owed),
+    .owed_index       (eviction_owed_index),
+    .owed_taken       (eviction_owed_taken),
     .match_line       (head_line),
     .match            (eviction_match),
     .snoop_index      (eviction_snoop_index),
@@ -360,11 +388,17 @@ module snoop_slice
     .ready                 (snoop_ready_q),
     .fragment_snoop        (action_snoop),
     .fragment_index        (fragment_allocate_index),
-    .eviction_snoop        (action_evict),
+    .eviction_snoop        (action_evict & ~eviction_allocate_follows),
     .eviction_index        (eviction_allocate_index),
     .action_line           (action_line),
     .action_slot           (action_slot),
     .action_targets        (action_targets),
+    .fragment_owed         (fragment_owed),
+    .fragment_owed_index   (fragment_owed_index),
+    .fragment_owed_taken   (fragment_owed_taken),
+    .eviction_owed         (eviction_owed),
+    .eviction_owed_index   (eviction_owed_index),
+    .eviction_owed_taken   (eviction_owed_taken),
     .fragment_read_index   (fragment_snoop_index),
     .fragment_read_line    (fragment_snoop_line),
     .fragment_read_targets (fragment_snoop_targets),

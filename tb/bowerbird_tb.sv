@@ -1560,7 +1560,7 @@ module bowerbird_tb;
   // withheld, so the first back-invalidate stays in the block while an owned
   // fill of the line passes it. The second eviction is then dirty and its
   // writeback shows at the south port. The first eviction's socket answers
-  // late, so the second eviction and the parked write finish together.
+  // late, and the second back-invalidate must wait until that answer is in.
   task automatic evict_behind_parked_write(int west_credits);
     localparam int SLICE = 0;
     localparam int SET = 97;
@@ -1650,12 +1650,15 @@ module bowerbird_tb;
     drain(3000);
     peers.socket_latency.delete();
 
-    // The parked write reaches memory ahead of the second eviction's writeback
+    // The second back-invalidate leaves after the first is answered, and the
+    // parked write reaches memory ahead of the second eviction's writeback
     first_snoop = snoop_since(line, first_socket, 0);
     second_snoop = snoop_since(line, owner, 0);
-    if (first_snoop == null || second_snoop == null || !first_snoop.eviction || !second_snoop.eviction ||
-        second_snoop.last_response_cycle >= first_snoop.last_response_cycle)
-      report_error($sformatf("line %h: the second back-invalidate was not answered ahead of the first", line));
+    if (first_snoop == null || second_snoop == null || !first_snoop.eviction || !second_snoop.eviction)
+      report_error($sformatf("line %h: both back-invalidates were not seen", line));
+    else if (second_snoop.cycle <= first_snoop.last_response_cycle)
+      report_error($sformatf("line %h: the second back-invalidate left at cycle %0d, before the first was answered at %0d",
+                             line, second_snoop.cycle, first_snoop.last_response_cycle));
     expect_writes(line, 2, "line evicted twice behind a noncoherent write");
     first = write_of(line, 0);
     second = write_of(line, 1);
@@ -2009,6 +2012,120 @@ module bowerbird_tb;
     expect_exact("snoop_queue");
   endtask
 
+  // TEST: LINE WAITS
+  // In each slice an eviction's back-invalidate waits for a west credit
+  // while an owned fill of its line passes it, and the new owner writes the
+  // line. A write of the line then hits the new entry behind the eviction.
+  // The new owner answers dirty at once and the old holder clean late, so
+  // four dirty lines would fill the merge buffer ahead of the answers that
+  // the evictions need.
+  task automatic eviction_behind_dirty_answers(int west_credits);
+    localparam int SET = 44;
+    line_t victims [SLICES];
+    line_t newcomers [SLICES];
+    update_intent owners [SLICES];
+    mesh_request writes [SLICES];
+    update_intent intent;
+    line_t other;
+    snoop_record back_invalidate;
+    snoop_record invalidate;
+    write_record write;
+    line_data_t expected;
+    int snoops_before;
+    int granted_before;
+
+    // Full sets, the line in way 0 owned by socket 0, and one more owned line
+    for (int way = 0; way < WAYS; way++)
+      for (int slice = 0; slice < SLICES; slice++) begin
+        intent = tracker.add(line_of(slice, SET, 24'h0d0000 + 24'(way)), way, UPDATE_OWNED_FILL);
+        if (way == 0)
+          victims[slice] = intent.line;
+      end
+    other = line_of(0, SET + 1, 24'h0d0100);
+    intent = tracker.add(other, 1, UPDATE_OWNED_FILL);
+    wait_taken(intent, 1000, "owned fills of the full sets");
+    wait_cycles(40);
+
+    // A write of the other line takes the only west credit, which the link keeps
+    granted_before = peers.credits_granted;
+    snoops_before = board.invalidate_snoops;
+    void'(requester.add(address_of(other), 64, 1));
+    for (int i = 0; i < 300 && board.invalidate_snoops == snoops_before; i++)
+      @(negedge clk);
+    peers.withhold_credits = 1;
+    if (board.invalidate_snoops - snoops_before != 1)
+      report_error("the write of the other line sent no invalidate on the only west credit");
+
+    // Evictions held in the block, a clean drop of the newcomer and an owned
+    // fill of the evicted line by socket 5, which then writes it
+    for (int slice = 0; slice < SLICES; slice++) begin
+      newcomers[slice] = line_of(slice, SET, 24'h0d0010);
+      intent = tracker.add(newcomers[slice], 6, UPDATE_OWNED_FILL);
+    end
+    wait_taken(intent, 400, "owned fill that evicts the line in way 0");
+    wait_cycles(40);
+    if (board.eviction_snoops != 0)
+      report_error("a back-invalidate left without a west credit");
+    foreach (newcomers[slice])
+      intent = tracker.add(newcomers[slice], 6, UPDATE_CLEAN_DROP);
+    wait_taken(intent, 400, "clean drop of the newcomer");
+    wait_cycles(40);
+    for (int slice = 0; slice < SLICES; slice++) begin
+      owners[slice] = tracker.add(victims[slice], 5, UPDATE_OWNED_FILL);
+      owners[slice].directed_modify = 1;
+      owners[slice].modify_data = random.data();
+      owners[slice].modify_mask = '1;
+    end
+    foreach (owners[slice])
+      wait_taken(owners[slice], 400, "owned fill past a held eviction");
+    wait_cycles(60);
+    foreach (victims[slice])
+      if (!peers.owns_dirty(victims[slice], 5))
+        report_error($sformatf("socket 5 did not modify line %h after its owned fill", victims[slice]));
+
+    // A 16-byte write of each evicted line, then the credits again, with the
+    // old holder answering late
+    foreach (victims[slice])
+      writes[slice] = requester.add(address_of(victims[slice], 16), 16, 1);
+    wait_beats(requester.beats_planned, 200);
+    wait_cycles(40);
+    peers.socket_latency[0] = 60;
+    peers.socket_latency[5] = 2;
+    peers.credit_total = west_credits;
+    peers.credits_to_grant = west_credits - (peers.credits_granted - granted_before);
+    peers.withhold_credits = 0;
+    drain(5000);
+    peers.socket_latency.delete();
+
+    // Each write follows its line's eviction and merges the dirty line
+    foreach (victims[slice]) begin
+      back_invalidate = snoop_since(victims[slice], 0, 0);
+      invalidate = snoop_since(victims[slice], 5, 0);
+      if (back_invalidate == null || invalidate == null || !back_invalidate.eviction || invalidate.eviction)
+        report_error($sformatf("line %h: the back-invalidate and the invalidate were not both seen",
+                               victims[slice]));
+      else if (invalidate.dirty == '0)
+        report_error($sformatf("line %h: socket 5 did not answer dirty", victims[slice]));
+      expect_writes(victims[slice], 1, "write behind an eviction with a dirty new owner");
+      write = write_of(victims[slice], 0);
+      expected = merge_bytes(owners[slice].modify_data, writes[slice].data[0], writes[slice].enables[0]);
+      if (write != null && (write.writeback || write.mask != '1 || write.data != expected))
+        report_error($sformatf("line %h: write %s with mask %h did not merge the dirty line", victims[slice],
+                               write.writeback ? "writeback" : "fragment", write.mask));
+    end
+  endtask
+
+  task automatic test_line_waits();
+    int west_credits;
+    directed_settings();
+    peers.retry_discarded = 0;
+    west_credits = peers.credit_total;
+    peers.credit_total = 1;
+    start_up();
+    eviction_behind_dirty_answers(west_credits);
+    expect_exact("line_waits");
+  endtask
+
   // TEST: CORE RESET
   task automatic test_core_reset();
     logic [31:0] status;
@@ -2214,7 +2331,11 @@ module bowerbird_tb;
 
     case (test_name)
       "workload": test_workload();
-      "bist": test_bist();
+      "bist": begin
+        test_bist();
+        core_reset_assert();
+        test_bist_refusal();
+      end
       "ordering": test_ordering();
       "updates": test_updates();
       "snoop_fill": test_snoop_fill();
@@ -2225,6 +2346,7 @@ module bowerbird_tb;
       "evictions": test_evictions();
       "victim_sets": test_victim_sets();
       "snoop_queue": test_snoop_queue();
+      "line_waits": test_line_waits();
       default: report_error($sformatf("unknown test %s", test_name));
     endcase
 
