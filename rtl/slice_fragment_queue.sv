@@ -214,7 +214,8 @@ module slice_fragment_queue
 
   // CHECKS
   assert property (@(posedge clk) disable iff (!rst_n) !allocate || (entry_valid & (DEPTH'(1) << allocate_index)) == '0);
-  assert property (@(posedge clk) disable iff (!rst_n) !match || $onehot(line_match & entry_youngest));
+  assert property (@(posedge clk) disable iff (!rst_n) !match || ((line_match & entry_youngest) != '0 &&
+    ((line_match & entry_youngest) & ((line_match & entry_youngest) - 1'b1)) == '0));
   assert property (@(posedge clk) disable iff (!rst_n) !owed_taken || owed_ready[owed_index]);
 
 endmodule

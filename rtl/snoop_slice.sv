@@ -189,6 +189,7 @@ module snoop_slice
   logic [EVICTIONS-1:0] eviction_match;
   logic                 hold;
   logic                 fragment_retire;
+  logic [4:0]           fragment_retire_index;
   logic                 eviction_retire;
   logic [1:0]           eviction_retire_index;
   logic                 fill_room;
@@ -209,14 +210,14 @@ module snoop_slice
   logic [6:0]           action_slot;
   logic [SOCKETS-1:0]   action_targets;
 
-  // Only an older fragment of the line holds the head. A fragment of a line under eviction takes a
-  // fragment-queue entry that follows the eviction instead of waiting here for a whole snoop round trip.
-  // An update does not wait for an eviction of its line, because its fill was sent only after the tracker
-  // had settled every other copy, so the eviction can no longer bring back dirty data that the fill would
-  // miss.
+  // Only an update waits at the head for an older fragment of its line. A fragment with an older fragment
+  // or an eviction of its line ahead takes a fragment-queue entry that follows them instead of waiting here
+  // for a whole snoop round trip. An update does not wait for an eviction of its line, because its fill was
+  // sent only after the tracker had settled every other copy, so the eviction can no longer bring back
+  // dirty data that the fill would miss.
   logic line_blocked;
 
-  assign line_blocked = fragment_match;
+  assign line_blocked = head_update & fragment_match;
 
   slice_lookup u_lookup (
     .clk                    (clk),
@@ -294,7 +295,6 @@ module snoop_slice
   logic [SOCKETS-1:0]              fragment_snoop_targets;
   logic [6:0]                      fragment_snoop_slot;
   logic [FRAGMENT_QUEUE_DEPTH-1:0] fragment_done;
-  logic [4:0]                      fragment_retire_index;
   logic [6:0]                      fragment_retire_slot;
   logic                            fragment_retire_dirty;
   logic                            fragment_owed;

@@ -2115,6 +2115,51 @@ module bowerbird_tb;
     end
   endtask
 
+  // A write of a line whose older write awaits its answer for 300 cycles,
+  // then a 4 KB write of other lines, offered back to back. Only one
+  // fragment awaits answers, so the port must take one beat a cycle.
+  task automatic write_behind_waiting_write(bit coherent, int index);
+    localparam int BEATS = 65;
+    line_t line;
+    mesh_request older;
+    mesh_request younger;
+    int snoops_before;
+    int taken_before;
+    int first_cycle;
+    int last_cycle;
+    line = line_of(index % SLICES, 20 + index, 24'h0e0000 + 24'(index));
+    apply_update(line, 2, UPDATE_OWNED_FILL, "owned fill ahead of two writes");
+    peers.line_latency[line] = 300;
+    snoops_before = board.invalidate_snoops;
+    older = requester.add(address_of(line), 64, 1);
+    for (int i = 0; i < 300 && board.invalidate_snoops == snoops_before; i++)
+      @(negedge clk);
+    if (board.invalidate_snoops == snoops_before)
+      report_error($sformatf("line %h: the first write sent no invalidate", line));
+
+    taken_before = requester.beats_taken;
+    younger = requester.add(address_of(line, 5), 1, coherent);
+    void'(requester.add({24'h0e1000 + 24'(index), 16'h0000}, 4096, 0));
+    first_cycle = -1;
+    last_cycle = -1;
+    for (int i = 0; i < 1000 && requester.beats_taken - taken_before < BEATS; i++) begin
+      @(negedge clk);
+      if (first_cycle < 0 && requester.beats_taken > taken_before)
+        first_cycle = cycle;
+    end
+    last_cycle = cycle;
+    $display("INFO %s write behind a waiting write of its line: %0d beats in %0d cycles",
+             coherent ? "coherent" : "noncoherent", requester.beats_taken - taken_before, last_cycle - first_cycle + 1);
+    if (requester.beats_taken - taken_before < BEATS || last_cycle - first_cycle + 1 > BEATS + 5)
+      report_error($sformatf("line %h: %0d beats behind a write that awaits its answer took %0d cycles, expected %0d",
+                             line, requester.beats_taken - taken_before, last_cycle - first_cycle + 1, BEATS));
+    drain(3000);
+    peers.line_latency.delete(line);
+    expect_writes(line, 2, "write behind a waiting write of its line");
+    if (write_of(line, 0) != null && write_of(line, 0).fragment > write_of(line, 1).fragment)
+      report_error($sformatf("line %h: the younger write reached memory first", line));
+  endtask
+
   task automatic test_line_waits();
     int west_credits;
     directed_settings();
@@ -2123,6 +2168,18 @@ module bowerbird_tb;
     peers.credit_total = 1;
     start_up();
     eviction_behind_dirty_answers(west_credits);
+
+    // Sixteen west credits, all returned the cycle after use
+    peers.credits_to_grant = 16 - peers.credit_total;
+    peers.credit_latency_min = 1;
+    peers.credit_latency_max = 1;
+    memory.credit_latency_min = 1;
+    memory.credit_latency_max = 1;
+    memory.ack_latency_min = 2;
+    memory.ack_latency_max = 6;
+    sink.ready_percent = 100;
+    write_behind_waiting_write(1, 0);
+    write_behind_waiting_write(0, 1);
     expect_exact("line_waits");
   endtask
 
