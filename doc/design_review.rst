@@ -654,3 +654,167 @@ passes the 10-entry multiplexer and the write forwarding into the copy in
 one cycle. Neither path has been timed. We ran no four-state simulation of
 the slice or the top with traffic, and did not run the protocol models. The
 workload ran on the default seed only.
+
+Review of the slice's waits behind a line
+-----------------------------------------
+
+Commits 83ab487 and 3d86e2d change how the slice orders work on one line.
+A hit whose line has an eviction or an older fragment ahead of it in the
+slice clears its entry at once but holds its snoop back until nothing of the
+line is ahead, and an eviction behind an older eviction of its line holds its
+back-invalidate back in the same way. A fragment behind an older fragment of
+its line takes a fragment-queue entry that follows that fragment, instead of
+waiting at the head of the input queue. We checked the change against
+"Bowerbird-HA specification" (sections "Slice ports", "Ordering and
+hazards", "Protocol models" and "Sizing") and "Bowerbird-HA interfaces"
+(sections "Fragments and snoops", "Read-tracker updates" and "Where requests
+meet"). R30 and R31 were found by simulating the design at the parent
+commit, and both are fixed. R32 to R35 are open.
+
+We considered holding updates of a line from the creation of its eviction,
+either at the head of the slice's input queue or by setting the live-line
+entry at creation. That closes R30 only, needs a new slice port for the
+second form, and was measured in the past to cost throughput ("Sizing"). One
+rule, that nothing waits behind its own line except as a queue entry whose
+snoop is held, covers R30, R31 and the second eviction of a line, and keeps
+the slice's ports as they were.
+
+In these cases no fault was found:
+
+- Predecessor choice. The same-set stall holds a younger fragment of a line
+  at the head until the older one's entry is written, so the older one is in
+  the queue when the younger one's head match is taken, and no entry of the
+  line can be written between that match and the younger one's allocation.
+  The match therefore finds the one entry of the line whose youngest bit is
+  set, which an assertion checks. The lookup drops the predecessor if it
+  retires in the head cycle, in either lookup stage or in the allocation
+  cycle.
+- Order of results. A fragment is done only from the cycle after its
+  predecessor retires, so two fragments of one line are never done together
+  and the arbiter's grant by position cannot swap them. Bench runs
+  ``ordering``, ``evictions`` and ``line_waits`` compare the order of every
+  line's writes at memory with the order of its beats.
+- Owed snoops. At most one owed snoop joins the snoop unit's queue a cycle,
+  and only in a cycle without a new snoop from the lookup. The queue holds
+  every fragment and eviction entry, and an entry owes at most one snoop, so
+  it cannot overflow. An owed snoop reads its targets from the entry's
+  waiting vector, which no answer can have changed before the snoop left.
+- Deadlock. The pipeline model, with a merge buffer of one line and any
+  answer dirty, passes with the rule (11,862,095 states) and deadlocks
+  without it (run ``pipeline_snoop_ignores_line``).
+- Updates. An eviction's live-line entry is still set only when its
+  back-invalidate is in the west port register, so an update offered while
+  the back-invalidate waits (now also while it waits for an older eviction of
+  its line) is taken, as before. The interface's hold rule was untrue on
+  this point and now says so.
+- Function. The top's bench passed 12 of 12 runs and the slice's 12 of 12,
+  the workload read 1,000, ``make latency`` gave 6 cycles on every slice and
+  ``make reset-xcheck`` passed in Icarus.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 8 32 18
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R30
+     - One west credit, taken by a write of another line. In each slice an
+       owned fill evicts line A, whose back-invalidate to socket 0 waits for
+       a credit. The fill of A by socket 5 passes the eviction and socket 5
+       writes A. A 16-byte write of A hits socket 5 behind the eviction and
+       sends its invalidate at once. With credits back, socket 5's four dirty
+       answers come first and fill the merge buffer, since each write is done
+       only after its eviction. ``snoop_rsp_ready`` then stays low, the four
+       clean answers to the back-invalidates are never taken, and nothing
+       moves for 5,000 cycles. A second eviction of a line whose dirty answer
+       waits for the first eviction of the line holds a merge line in the
+       same way.
+     - serious
+     - A hit with an eviction or an older fragment of its line ahead, and an
+       eviction with an older eviction of its line ahead, owe their snoop
+       until nothing of the line is left ahead.
+     - bench run ``line_waits`` (first part), ``evictions`` (the second
+       back-invalidate of a line leaves after the first is answered);
+       pipeline model and run ``pipeline_snoop_ignores_line``
+   * - R31
+     - A write of a line awaits its owner's answer for 300 cycles, and a
+       1-byte write of the line and a 4 KB write of 64 other lines follow
+       back to back. The 1-byte write waits at the head of its slice's input
+       queue, the slice's 6 credits run out and the mesh port stops until
+       the answer comes. The 65 beats took 349 cycles (coherent 355).
+     - serious
+     - The fragment takes a fragment-queue entry that follows the youngest
+       older fragment of its line and is done only after that one retires.
+       The 65 beats now take 65 cycles.
+     - bench run ``line_waits`` (second part, coherent and noncoherent);
+       workload seeds
+   * - R32
+     - The head's fragment match now also feeds the reservation term of the
+       issue decision (``head_reserve``), two or three gates deeper than its
+       old path through ``line_blocked``, and the youngest-entry encoder
+       loads the head's line compare. The routed slice met setup by 16.2 ps
+       on the head and lookup paths (slice-route-13). Nothing has been timed
+       on this RTL.
+     - moderate
+     - Read the slice's setup slack on its next routed build. If the issue
+       path misses, register the fragment match with the head copy, as
+       commit fc2f711 did for the head multiplexer.
+     - slice layout run on commit 3d86e2d
+   * - R33
+     - The change adds 214 flops (5,012 to 5,226) and 1,343 cells (28,435 to
+       29,778) to the slice in the flow's synthesis, 181.4 um2 of cell area.
+       On the 13,998.2 um2 core that moves the routed utilization from
+       53.40% to about 54.7% before repair, inside 54% plus or minus 2 but
+       with less room than before. Scan chains grow to 326 or 327 flops
+       (limit 360).
+     - minor
+     - None needed if the routed build stays within the band. Read
+       ``make slice-utilization`` on the next build.
+     - slice layout run on commit 3d86e2d
+   * - R34
+     - Three of the mutants drawn fall on one entry of the new logic in one
+       slice copy and survive: the allocation compare of ``entry_owed`` (an
+       entry of ``u_slice_ne``'s fragment queue), the clear of an eviction
+       entry's ``entry_owed`` (``u_slice_ne``) and the predecessor compare
+       of ``entry_follows`` (``u_slice_nw``). The bench owes snoops only at
+       fragment-queue entry 0 of each slice and eviction entry 2 of slice 0,
+       so a fault on any other entry goes unseen. The chains of fragments
+       reach every entry but four of ``u_slice_nw``. The bars still pass (26
+       of 30, 19 of 20).
+     - minor
+     - A directed case that holds low entries with slow hits, as the
+       ``evictions`` run does, before each owed snoop, and one that evicts
+       a line twice in every slice.
+     - mutant run
+   * - R35
+     - The message model still sends a parked write's invalidate at once
+       and holds a write at the slice while an older write of its line is
+       in the fragment queue. It does not model the merge buffer's limit, so
+       it cannot show R30. The pipeline model checks the deadlock and the
+       order of results, but not data.
+     - minor
+     - Give the message model the owed snoop and the chain of fragments,
+       and a merge buffer of one line, and keep the run of the pipeline
+       model that must fail.
+     - message model, not yet changed
+
+The mutant and coverage run of the top passed: 26 of 30 mutants caught over
+all modules and 19 of 20 in control logic, 99.8% of lines and 98.9% of
+branches. ``make model`` passed its six checks and found all nineteen
+expected counterexamples. The run of seven inputs no longer reaches a second
+eviction with all its answers while a fragment parked behind the first still
+waits, since the second back-invalidate leaves only after the first eviction
+has retired, so it no longer expects that case.
+
+We did not check the slice's timing, placement, routing, utilization or scan
+chains on this RTL, and ran no gate-level simulation or equivalence. The
+workload ran over seeds 1 to 40 (mean 999.98, lowest 999 on seed 2, where
+the two lost cycles come from fragment credits, as "Sizing" explains). The
+sustained runs of 256-byte to 4 KB writes over regions written again while
+a write of them awaits answers, which read 986 to 996 at the parent commit,
+are not part of the bench and were not run again. The bench's ``bist`` run
+now also runs the BIST refusal cases, after a core reset, because sign-off
+allows twelve runs and ``line_waits`` is the twelfth.

@@ -334,9 +334,12 @@ an owned fill every other holder is invalid, and for a shared fill any owner has
 written its dirty data to memory and keeps at most a clean copy.
 
 The block holds an offered update with ``tracker_update_ready`` low while a
-write of its line is live anywhere between ingress and the south port, or an
-eviction of its line awaits its responses or its writeback. It compares a
-12-bit partial line tag, so a false match only delays the update. It also
+write of its line is live anywhere between ingress and the south port, or
+from the cycle in which a back-invalidate of its line is at ``snoop_valid``
+until that eviction has all its responses and, when one was dirty, its
+writeback has gone south. An eviction whose back-invalidate has
+not yet been sent does not hold the update. It compares a 12-bit partial
+line tag, so a false match only delays the update. It also
 holds any update while two or more of the 4 eviction entries of the filter
 slice of its line (``addr[9:8]``) are taken by victims or promised to fills
 already accepted, so that every accepted fill is sure of an entry for its
@@ -506,13 +509,20 @@ Where requests meet
        write's enabled bytes win.
    * - Coherent write then noncoherent write to one line
      - Same as above. The noncoherent write waits behind the coherent one
-       even while that one awaits snoop responses.
+       even while that one awaits snoop responses, without holding back beats
+       of other lines.
+   * - Write of a line whose older write is still in the filter slice
+     - Both are taken at once. When the younger write's lookup finds holders,
+       its invalidate is sent only after every older write and eviction of
+       the line in the slice has all its responses.
    * - Writes to different lines
      - The order at memory is free.
    * - Update against a live write or outstanding eviction of its line
-     - The update is held until the write has gone south and the eviction has
-       finished, then taken. After 16 cycles of waiting, one more beat of its
-       partial tag is taken, and every later one is held in the ingress
+     - The update is held until the write has gone south and, once the
+       eviction's back-invalidate has been sent, until the eviction has
+       finished, then taken. An update offered while the back-invalidate has
+       not yet been sent is taken. After 16 cycles of waiting, one more beat
+       of its partial tag is taken, and every later one is held in the ingress
        register and ordered after the update.
    * - Fill while two or more eviction entries of its slice are in use
      - The fill, and every update offered after it, is held at the east port
@@ -520,7 +530,13 @@ Where requests meet
        held.
    * - Write of a line whose eviction awaits its responses
      - The write is taken and looked up at once. Memory receives the
-       eviction's dirty line, if any, before the write.
+       eviction's dirty line, if any, before the write. When the lookup finds
+       holders (a fill passed the eviction before its back-invalidate was
+       sent), the write's invalidate is sent only after the eviction has all
+       its responses.
+   * - Second eviction of a line whose first eviction awaits its responses
+     - The second back-invalidate is sent only after the first eviction has
+       all its responses.
    * - Noncoherent write of a line whose eviction awaits its responses, then
        a second eviction of that line
      - Memory receives the first eviction's dirty line, the write and the

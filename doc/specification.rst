@@ -338,8 +338,9 @@ The slice, ``snoop_slice``, contains these units.
    * - fragment queue
      - ``FRAGMENT_QUEUE_DEPTH`` entries. A coherent fragment reserves one at
        issue, gives it back if it misses, and holds it from the hit to its
-       last response. A fragment of a line under eviction also takes one and
-       holds it until that eviction's result has left.
+       last response. A fragment of a line that has an eviction or an older
+       fragment in the slice also takes one and holds it until those have
+       left. An entry records the youngest older fragment of its line.
    * - NRU array
      - 256 x 8 flops. The victim is the lowest invalid way, else the lowest
        way whose NRU bit is clear.
@@ -349,8 +350,9 @@ The slice, ``snoop_slice``, contains these units.
        entry records the older evictions of its line and is done only after
        they have left.
    * - snoop unit
-     - Builds snoops for hits and evictions and collects the responses of
-       each entry.
+     - Sends the snoops of hits and evictions in order. A snoop held back
+       for an older entry of its line joins the order once nothing of its
+       line is ahead ("Ordering and hazards").
    * - init sweep
      - After reset writes all 256 sets invalid. The ports stay closed until
        it ends.
@@ -549,8 +551,8 @@ slice pulses ``frag_credit`` once for each of the 6 fragment entries when its
 init sweep ends, and then once each time a fragment leaves the input queue,
 into the lookup pipeline or, for a noncoherent fragment, past it. The count
 is derived in "Sizing". Noncoherent fragments keep their place in the queue,
-skip the macro access, still wait for older fragments of their line, and
-follow any eviction of it as coherent fragments do.
+skip the macro access, and follow older fragments and evictions of their
+line as coherent fragments do.
 
 **Updates** are one-cycle strobes with no handshake. The top may send one in
 any cycle in which the ``update_ready`` it samples is high, and at most one
@@ -647,29 +649,39 @@ The macros read the head's set before the hazard checks have settled, which
 keeps the line compares off the macro input paths, and a read whose operation
 does not issue is dropped. Whether a coherent fragment hits, and whether a
 fill needs a victim, is known only after the compare. A coherent fragment, or
-a fragment of a line in the eviction buffer, therefore issues only with a
-fragment-queue entry reserved, and gives it back if it neither hits nor still
-follows an eviction at the compare. A fill holds an eviction-buffer entry from
-its arrival at the slice (see "Slice ports") and gives it back if it needs no
-victim.
+a fragment of a line in the eviction buffer or the fragment queue, therefore
+issues only with a fragment-queue entry reserved, and gives it back if it
+neither hits nor still follows anything of its line at the compare. A fill
+holds an eviction-buffer entry from its arrival at the slice (see "Slice
+ports") and gives it back if it needs no victim.
 
 Ordering and hazards
 --------------------
 
 These rules close the hazards listed in "Bowerbird-HA design review".
 
-**One line, in order.** A fragment waits at the head of the input queue while
-an older fragment of the same line is in its pipeline or fragment queue. A
-fragment whose line is in the eviction buffer does not wait there. It takes a
-fragment-queue entry that records the eviction entries of its line, drops
-each as that eviction's result leaves, and is done only when none is left and
-every socket it snooped has answered. The slice's results and eviction
-writebacks leave through its own egress queue in that order, so memory
-receives the writes to one line in the order their beats were taken, and an
-eviction's writeback before the write that followed it, coherent or not.
-Writes to different lines reach memory in any order. A fragment behind an
-eviction of its own line used to hold the input queue, and with it the mesh
-port, for a whole peer round trip.
+**One line, in order.** No fragment waits at the head of the input queue for
+its own line. A fragment whose line has an eviction in the eviction buffer,
+or an older fragment in its pipeline or fragment queue, takes a
+fragment-queue entry that follows them. The entry records the eviction
+entries of its line and the youngest older fragment of its line, drops each
+as its result leaves, and is done only when none is left and every socket it
+snooped has answered. The same-set stall (below) makes sure the older
+fragment is in the queue before the younger one's lookup, and the lookup
+drops the older one from what it carries if that one retires meanwhile. The
+slice's results and eviction writebacks leave through its own egress queue in
+that order, so memory receives the writes to one line in the order their
+beats were taken, and an eviction's writeback before the write that followed
+it, coherent or not. Writes to different lines reach memory in any order.
+
+A fragment that hits while something of its line is ahead of it clears the
+entry at once, but its snoop is held back until nothing of its line is left
+ahead. An eviction behind an older eviction of its line holds its
+back-invalidate back in the same way. Each such entry owes one snoop, and the
+snoop unit queues one owed snoop in any cycle in which the lookup gives it no
+new one, evictions first. A dirty answer therefore arrives only for an entry
+with nothing of its line ahead, which is done once its answers are in
+("Responses cannot deadlock").
 
 A noncoherent fragment parked behind an eviction does not read the filter.
 When a fill that passed the eviction has allocated the line again, the entry
@@ -687,14 +699,11 @@ fragment's write has gone south. A fragment that follows no eviction never
 waits for one, so the arbiter's rule holds an eviction back only while
 finished fragments wait for the result port.
 
-Two fragments of one line that both follow an eviction become done in the
-same cycle, and the result arbiter would then pick them by position and not
-by age. The same-set stall therefore covers every fragment that has reserved
-a fragment-queue entry until its entry is written, so the younger fragment
-always finds the older one in the queue and waits at the head. Before this
-the stall covered only coherent fragments in the read and compare stages,
-which let the younger one issue behind a noncoherent fragment, or behind a
-fragment in the cycle of its allocation.
+The result arbiter grants finished entries by position and not by age. Two
+fragments of one line are never done together, because the younger is done
+only from the cycle after the older has retired. The same-set stall covers
+every fragment that has reserved a fragment-queue entry until its entry is
+written, so the younger fragment always finds the older one in the queue.
 
 An update waits only for older fragments of its line, which the top's
 live-line table already keeps out of the slice, and a fill waits at the east
@@ -705,8 +714,12 @@ would miss. Holding the update there kept the slice's input queue, and with it
 the mesh port, stopped for a whole peer round trip.
 
 **Updates against live writes.** An update is accepted only when no write of
-its line is live between ingress and the south port and no eviction of its
-line awaits its responses or its writeback. The update router compares the
+its line is live between ingress and the south port and no back-invalidate
+of its line has left whose eviction egress has not yet finished (written
+south when dirty, dropped when clean). An eviction whose back-invalidate
+still waits in the slice or the top does not hold an update, because its
+live-line entry is set only when the back-invalidate is in the west port
+register. The update router compares the
 12-bit partial tag of the held update's registered line with the live-line
 table and with the splitter's current fragment, so a false match only delays
 the update. The router also closes the port in the cycle a back-invalidate of
@@ -750,9 +763,11 @@ it accepts after the write's transfer, which keeps that early release safe
 ("Bowerbird-HA interfaces", section "Memory writes").
 
 **Responses cannot deadlock.** Only an owned line, which has one holder, can
-answer dirty, so its fragment clears with that response. A response, clean or
-dirty, waits only while fewer than two merge lines are free, and only egress
-drains the merge buffer, so it waits for south credits at most. No response waits for
+answer dirty. A snoop leaves only for an entry with nothing of its line ahead
+in the slice, so a dirty answer completes its entry, which is then done and
+retires through the result port to egress. A response, clean or dirty, waits
+only while fewer than two merge lines are free, and only egress drains the
+merge buffer, so it waits for south credits at most. No response waits for
 ingress, for an update or for another response.
 
 **BIST start.** The filter is erased without invalidating any holder, so a
@@ -798,11 +813,16 @@ completes.
 The pipeline model runs one slice cycle by cycle, with the top's output
 registers, the spine, the slice port registers, an input queue of 9 (6
 fragment credits and room for 3 updates), the three lookup stages, the single
-macro port, a fragment queue of 2 and an eviction buffer of 3, over one or two
-sets of 2 ways, 3 lines and one socket. Its stalls, waits, reservations and
-parking are those of the slice, and its result arbiter grants finished
-entries in any order, except that an eviction waits while a fragment is
-finished. The top sends a back-invalidate west after any delay,
+macro port, a fragment queue of 2, an eviction buffer of 3 and a merge buffer
+of one line, over one or two sets of 2 ways, 3 lines and one socket. Its
+stalls, waits, reservations and parking are those of the slice, including a
+fragment that follows the youngest older fragment of its line, and its result
+arbiter grants finished entries in any order, except that an eviction waits
+while a fragment is finished. A response is taken only while the merge line
+is free, any response may be dirty, and a dirty line leaves the buffer when
+its entry retires. A fragment's answers can come once nothing of its line is
+ahead of it, and a back-invalidate leaves once no older eviction of its line
+is left. The top sends a back-invalidate west after any delay,
 the back-invalidate spends one cycle in the west port register, and the
 live-line table holds its line from the cycle after. The model's loop from
 ``update_ready`` back to the slice has no update-router ready register, so
@@ -812,17 +832,18 @@ their own set, that no lookup reads a stale entry, that fragment credits are
 conserved, that no queue or buffer overflows, that results of one line leave
 in order, that no update is taken while a back-invalidate of its line is out,
 that an idle slice raises ``update_ready``, and that the slice never stops
-before it has drained. With the slice's rule in place, two evictions of one
+before it has drained, which also catches a response that can never be
+taken. With the slice's rule in place, two evictions of one
 line also leave in the order they were made.
 
-``make model`` builds both with rumur and runs six checks and eighteen runs
+``make model`` builds both with rumur and runs six checks and nineteen runs
 that must fail, each under five minutes on two threads. The model has the
 design's 6 credits and a queue of 9, where the credits never run out within
 six inputs, so one more run keeps the 4 credits and queue of 7 that the model
 had before, and covers the top waiting for a credit. The wrap of the slice's
-10-entry queue is left to the bench. The table gives the run at commit
-e077420, with four runs at a time, and the four-credit run from three at a
-time.
+10-entry queue is left to the bench. The table gives the runs of the model
+with the merge line and the chain of fragments, two at a time on two threads
+each.
 
 .. list-table::
    :header-rows: 1
@@ -834,27 +855,27 @@ time.
    * - messages
      - 2 sockets, 1 set of 1 way, 2 lines, 2 requests, 2 evictions
      - 2,144,238
-     - 110
+     - 81
    * - pipeline
      - 1 set of 2 ways, 3 lines, up to 6 inputs
-     - 10,050,505
-     - 120
+     - 11,862,095
+     - 122
    * - pipeline, four lines
      - 4 lines, up to 5 inputs
-     - 1,672,759
-     - 22
+     - 1,832,287
+     - 21
    * - pipeline, two sets
      - 2 sets, 2 lines, up to 7 inputs
-     - 4,866,139
-     - 56
+     - 6,073,797
+     - 63
    * - pipeline, seven inputs
      - 3 lines, up to 7 inputs, fills and noncoherent fragments only
-     - 4,277,805
-     - 53
+     - 5,197,137
+     - 60
    * - pipeline, four credits
      - as the pipeline run, with 4 credits and a queue of 7
-     - 9,924,617
-     - 108
+     - 11,735,103
+     - 117
 
 The message model needed 1 way, because 2 lines in 2 ways never evict. Each
 of its rules was turned off in a run that must fail: updates held by a live
@@ -900,6 +921,9 @@ The rules added since then each have a run that must fail without them:
   for finished fragments, a second eviction of a line leaves ahead of a
   noncoherent fragment parked behind the first (pipeline model, seven
   inputs with one fragment as the sixth).
+- Without the wait of a snoop for the entries of its line ahead of it, a hit
+  behind an eviction takes the merge line with a dirty answer, and the
+  eviction's answer can never be taken (pipeline model, deadlock).
 
 Updates that pass an eviction of their own line were first argued safe on
 the grounds that the eviction's back-invalidate can find no dirty data. The
@@ -922,13 +946,22 @@ socket then holds or fills the line and the second eviction is clean. An
 eviction now waits for the older evictions of its line and for every
 finished fragment ("Ordering and hazards"). The case takes seven inputs, more
 than the full run can afford, so the run of seven inputs sends only fills
-and noncoherent fragments, and reaches an eviction with all its answers in
-while an older fragment of its line is still parked.
+and noncoherent fragments. Since the second back-invalidate of a line now
+leaves only after the first eviction has retired, that run no longer reaches
+an eviction with all its answers in while an older fragment of its line is
+still parked. The run that must fail without the eviction's wait turns the
+held back-invalidate off with it, and still finds the case.
 
 The models leave out the following:
 
-- In the pipeline model, data, byte enables and more than one socket.
-  Responses arrive after any delay, and fragment snoops are not sent.
+- In the pipeline model, data, byte enables, egress and more than one
+  socket. Responses arrive after any delay, and fragment snoops are not
+  sent. A merge line is freed when its entry retires.
+- In the message model, the merge buffer's limit. It sends a parked write's
+  invalidate at once, so it does not check the wait of a snoop for its line,
+  which the pipeline model checks. It also holds a write at the slice while
+  an older write of its line is in the fragment queue, which gives memory
+  the same order as the slice's chain of fragments.
 - The partial tag and its false matches, which only delay an update.
 - The 16 waiting cycles before a beat is held. The message model may hold any
   beat while an update of its line waits, and the pipeline model has no
@@ -989,10 +1022,10 @@ are stitched alike.
 Bits of scan ports  Domain                       Chains  Flops           Flops a chain
 ==================  ===========================  ======  ==============  ===============
 ``[35:0]``          top, ``clk``                 36      about 11,750    326 or 327
-``[51:36]``         ``u_slice_nw``               16      5,012           313 or 314
-``[67:52]``         ``u_slice_sw``               16      5,012           313 or 314
-``[83:68]``         ``u_slice_ne``               16      5,012           313 or 314
-``[99:84]``         ``u_slice_se``               16      5,012           313 or 314
+``[51:36]``         ``u_slice_nw``               16      5,226           326 or 327
+``[67:52]``         ``u_slice_sw``               16      5,226           326 or 327
+``[83:68]``         ``u_slice_ne``               16      5,226           326 or 327
+``[99:84]``         ``u_slice_se``               16      5,226           326 or 327
 ``[100]``           top, ``apb_clk``             1       about 100       about 100
 ==================  ===========================  ======  ==============  ===============
 
@@ -1011,7 +1044,8 @@ more flops. The slice's count is from a generic synthesis of the RTL at
 commit e077420, whose two more fragment entries in the input queue and wider
 queue pointers added 98 flops to the 4,866 of the commit before. Its
 routed build (slice-route-11) has 4,964 registers. The head register of
-commit fc2f711 adds 48 more.
+commit fc2f711 adds 48 more, and the flow's synthesis of the slice at commit
+3d86e2d, which adds the entries that follow their line, gives 5,226.
 
 Floorplan
 ---------
@@ -1072,7 +1106,7 @@ outlines are the die-area goal from the RTL freeze on: a slice of
 slice's arrays as packed vectors, so that sign-off's register correspondence
 pairs every register by name, and computes the lookup's reservation count
 ahead of the issue decision, the routed slice's worst setup path. Both were
-the last changes that the routed runs called for. Four later changes, each
+the last changes that the routed runs called for. Six later changes, each
 the answer to a sign-off miss, were made in the RTL itself and both levels
 rebuilt from their sources, since each changes registers or sizes that an
 ECO on the routed database cannot carry:
@@ -1085,7 +1119,12 @@ ECO on the routed database cannot carry:
   to 6 (commit e077420), for the throughput goal ("Sizing");
 - the input queue took a head register (commit fc2f711), for the setup miss
   that the 10-entry head multiplexer caused in the routed slice
-  (slice-route-11).
+  (slice-route-11);
+- snoops of entries with something of their line ahead are held back
+  (commit 83ab487), for a deadlock of the west response port, and fragments
+  follow an older fragment of their line in the fragment queue instead of
+  waiting at the head (commit 3d86e2d), for the throughput goal. Together
+  they add 214 flops to the slice.
 
 Any other change to the RTL is made as an ECO on the frozen design's
 database.
@@ -1189,11 +1228,20 @@ holds one fragment entry for each credit besides its 4 update entries, 10 in
 all, so the credits alone keep fragments from overflowing it. Its pointers
 wrap at 10.
 
-With 6 credits the workload run reads 1,000 on the default seed, and seeds 1
-to 40 give a mean of 999.83 with two seeds below 1,000 (commit e077420,
-"Workload throughput"). No credit count covers a fragment that waits behind
-an older fragment of its line while that one awaits its peer answers, which
-stops the mesh port for 75 cycles on seed 1.
+With 6 credits the workload run reads 1,000 on the default seed. Seeds 1 to
+40 give a mean of 999.98, and only seed 2 reads below 1,000, at 999. It loses
+2 cycles when slice 0 takes 7 beats in a row, the last 3 of one request and
+the first 4 of the next, while a fill of the head's set holds issue for 3
+cycles (its read and compare stages and its entry write). No credit is held
+by a fragment that follows an older fragment of its line, since that one
+waits in the fragment queue and not at the head. In the bench's directed case
+one fragment awaits answers for 300 cycles, and 65 beats, one of them of its
+line, are taken in 65 cycles.
+
+**Entries behind their line.** Following older entries of a line costs 8
+flops a fragment-queue entry (youngest bit, follow bit, a 5-bit predecessor
+and an owed snoop), 192 for 24 entries. The eviction buffer, the lookup
+stages and the action register add 23 more.
 
 **Egress queue.** The slice router allows ``FRAGMENT_LIMIT`` =
 ``FRAGMENT_QUEUE_DEPTH`` + 12 = 36 fragments a slice from send to egress pop.

@@ -59,10 +59,13 @@ SEVEN_INPUTS := \
   -e 's/^\(    !top_fragment.valid & top_credits > 0 & inputs_left > 0\)$$/\1 \& !coherent/' \
   -e 's/^\(    kind != COHERENT & kind != NONCOHERENT &\)$$/\1 kind != CLEAN_DROP \&/'
 
+# The second back-invalidate of a line waits until the first eviction has
+# retired, so the second eviction no longer has all its answers while a
+# fragment parked behind the first still waits, and the run does not expect
+# that case.
 pipeline_seven_inputs_MODEL := pipeline
 pipeline_seven_inputs_EDIT := $(SEVEN_INPUTS) \
-  -e 's/EXPECT_FULL_QUEUE: true/EXPECT_FULL_QUEUE: false/' \
-  -e 's/EXPECT_EVICTION_BEHIND_FRAGMENT: false/EXPECT_EVICTION_BEHIND_FRAGMENT: true/'
+  -e 's/EXPECT_FULL_QUEUE: true/EXPECT_FULL_QUEUE: false/'
 
 # RUNS THAT MUST FAIL
 # A rule of the plan, or a fix that the pipeline model found, is turned off,
@@ -87,7 +90,8 @@ COUNTEREXAMPLES := \
   pipeline_parked_fragments_swap \
   pipeline_update_beside_sent_eviction \
   pipeline_write_meets_lookup \
-  pipeline_eviction_passes_parked_fragment
+  pipeline_eviction_passes_parked_fragment \
+  pipeline_snoop_ignores_line
 
 messages_update_beside_live_write_MODEL := messages
 messages_update_beside_live_write_EDIT := -e 's/LIVE_LINE_HOLDS_UPDATES: true/LIVE_LINE_HOLDS_UPDATES: false/'
@@ -172,6 +176,13 @@ pipeline_eviction_passes_parked_fragment_EDIT := $(SEVEN_INPUTS) \
   -e 's/^\(    !top_fragment.valid & top_credits > 0 & inputs_left > 0 & !coherent\)$$/\1 \& inputs_left = 2/' \
   -e 's/EVICTION_FOLLOWS_LINE: true/EVICTION_FOLLOWS_LINE: false/'
 pipeline_eviction_passes_parked_fragment_EXPECT := results of one line leave out of arrival order
+
+# Without the wait of a snoop for the entries of its line ahead of it, a hit
+# behind an eviction takes the merge line with a dirty answer, and the
+# eviction's own answer can then never be taken.
+pipeline_snoop_ignores_line_MODEL := pipeline
+pipeline_snoop_ignores_line_EDIT := -e 's/SNOOP_WAITS_FOR_LINE: true/SNOOP_WAITS_FOR_LINE: false/'
+pipeline_snoop_ignores_line_EXPECT := deadlock
 
 pipeline_write_meets_lookup_MODEL := pipeline
 pipeline_write_meets_lookup_EDIT := $(TWO_SETS) -e 's/ENTRY_WRITE_TAKES_PORT: true/ENTRY_WRITE_TAKES_PORT: false/'

@@ -12,6 +12,7 @@ const
   EVICTION_COUNT: 3;
   FILL_MARGIN: 2;                 -- fills that may still be on their way
   AHEAD_LIMIT: 7;
+  MERGE_LINES: 1;                 -- dirty answers held until their entry retires
   INPUT_LIMIT: 6;                 -- fragments and updates the top sends in one run
 
   -- RULES OF THE SLICE AND THE UPDATE ROUTER
@@ -25,6 +26,8 @@ const
   ENTRY_WRITE_TAKES_PORT: true;
   UPDATE_ROOM_AFTER_CREDITS: true;
   EVICTION_FOLLOWS_LINE: true;
+  FRAGMENT_FOLLOWS_FRAGMENT: true;
+  SNOOP_WAITS_FOR_LINE: true;
 
   -- COVERAGE OF THIS RUN
   EXPECT_EVICTIONS: true;
@@ -62,6 +65,8 @@ type
     ahead: Ahead;
     reserved: boolean;            -- holds a fragment-queue reservation
     follows: EvictionSet;         -- evictions of its line, from issue on
+    chained: boolean;             -- an older fragment of its line is queued
+    predecessor: FragmentIndex;   -- the youngest such fragment
   end;
 
   EntryState: enum { ENTRY_INVALID, ENTRY_SHARED, ENTRY_OWNED };
@@ -97,7 +102,10 @@ type
     line: Line;
     waiting: SocketSet;
     follows: EvictionSet;
+    chained: boolean;
+    predecessor: FragmentIndex;
     ahead: Ahead;
+    dirty: boolean;               -- holds a merge line
   end;
 
   -- The back-invalidate is picked by the top's snoop arbiter, spends one
@@ -112,11 +120,13 @@ type
     follows: EvictionSet;         -- older evictions of its line
     ahead: Ahead;
     snoop: SnoopStage;
+    dirty: boolean;
   end;
 
   Response: record
     valid: boolean;
     eviction: boolean;
+    dirty: boolean;
     index: 0 .. 2;
     socket: Socket;
   end;
@@ -151,6 +161,11 @@ var
   -- RESERVATIONS
   fragment_reserved: 0 .. FRAGMENT_QUEUE_COUNT + 4;
   eviction_reserved: Reserved;
+
+  -- MERGE BUFFER
+  -- Egress is not modelled, so a dirty line leaves the buffer when its entry
+  -- retires.
+  merge_held: 0 .. MERGE_LINES;
 
   -- TABLES
   macro: array [SetIndex] of SetEntries;
@@ -249,7 +264,30 @@ end;
 
 function FragmentDone(entry: FragmentEntry): boolean;
 begin
-  return entry.valid & Empty(entry.waiting) & None(entry.follows);
+  return entry.valid & Empty(entry.waiting) & None(entry.follows) & !entry.chained;
+end;
+
+-- A snoop leaves only when nothing of its line is ahead in the slice.
+function FragmentMaySnoop(entry: FragmentEntry): boolean;
+begin
+  return !SNOOP_WAITS_FOR_LINE | None(entry.follows) & !entry.chained;
+end;
+
+-- The youngest queued fragment of a line, which has the most items ahead
+function YoungestFragment(l: Line): FragmentIndex;
+var found: boolean;
+var youngest: FragmentIndex;
+begin
+  found := false;
+  for i: FragmentIndex do
+    if fragments[i].valid & fragments[i].line = l then
+      if !found | fragments[i].ahead > fragments[youngest].ahead then
+        youngest := i;
+      end;
+      found := true;
+    end;
+  end;
+  return youngest;
 end;
 
 function EvictionDone(entry: EvictionEntry): boolean;
@@ -371,6 +409,16 @@ begin
   end;
 end;
 
+procedure DropFragment(var op: Op; i: FragmentIndex);
+begin
+  if IsFragment(op) & op.chained then
+    if op.predecessor = i then
+      op.chained := false;
+      undefine op.predecessor;
+    end;
+  end;
+end;
+
 procedure TouchWay(set: SetIndex; w: Way);
 begin
   nru[set][w] := true;
@@ -411,6 +459,7 @@ begin
   action_stage.op := NoOp();
   fragment_reserved := 0;
   eviction_reserved := 0;
+  merge_held := 0;
   for set: SetIndex do
     for w: Way do
       macro[set][w] := InvalidEntry();
@@ -474,6 +523,9 @@ begin
   if grant < FRAGMENT_QUEUE_COUNT then
     assert fragments[grant].ahead = 0 "results of one line leave out of arrival order";
     line := fragments[grant].line;
+    if fragments[grant].dirty then
+      merge_held := merge_held - 1;
+    end;
     undefine fragments[grant];
     fragments[grant].valid := false;
     fragment_reserved := fragment_reserved - 1;
@@ -487,6 +539,9 @@ begin
     end;
     if EVICTION_FOLLOWS_LINE & rank != 0 then
       error "two evictions of one line leave out of order";
+    end;
+    if evictions[e].dirty then
+      merge_held := merge_held - 1;
     end;
     undefine evictions[e];
     evictions[e].valid := false;
@@ -508,11 +563,20 @@ begin
       error "response to an eviction that owes none";
     end;
     evictions[response_port.index].waiting[response_port.socket] := false;
+    if response_port.dirty then
+      evictions[response_port.index].dirty := true;
+    end;
   else
     if !fragments[response_port.index].valid | !fragments[response_port.index].waiting[response_port.socket] then
       error "response to a fragment that owes none";
     end;
     fragments[response_port.index].waiting[response_port.socket] := false;
+    if response_port.dirty then
+      fragments[response_port.index].dirty := true;
+    end;
+  end;
+  if response_port.dirty then
+    merge_held := merge_held + 1;
   end;
 end;
 
@@ -537,7 +601,12 @@ begin
         fragments[i].line := action_stage.op.line;
         fragments[i].waiting := action_stage.targets;
         fragments[i].follows := action_stage.op.follows;
+        fragments[i].chained := action_stage.op.chained;
+        if action_stage.op.chained then
+          fragments[i].predecessor := action_stage.op.predecessor;
+        end;
         fragments[i].ahead := action_stage.op.ahead;
+        fragments[i].dirty := false;
       end;
     end;
     if !found then
@@ -561,6 +630,7 @@ begin
         evictions[e].line := l;
         evictions[e].waiting := action_stage.victim_targets;
         evictions[e].snoop := SNOOP_HELD;
+        evictions[e].dirty := false;
       end;
     end;
     if !found then
@@ -625,8 +695,8 @@ begin
     end;
   end;
 
-  -- Fragment: a coherent hit snoops, a fragment behind an eviction of its
-  -- line parks, any other gives its result now.
+  -- Fragment: a coherent hit snoops, a fragment behind an eviction or an
+  -- older fragment of its line parks, any other gives its result now.
   if IsFragment(op) then
     if op.kind = COHERENT & hit then
       action_stage.allocate := true;
@@ -634,7 +704,7 @@ begin
       action_stage.write := true;
       action_stage.way := w;
       action_stage.entry := InvalidEntry();
-    elsif !None(op.follows) then
+    elsif !None(op.follows) | op.chained then
       action_stage.allocate := true;
       for s: Socket do
         action_stage.targets[s] := false;
@@ -775,8 +845,10 @@ begin
     return true;
   end;
 
-  -- Same-line wait, on the fragment queue only
-  if exists i: FragmentIndex do fragments[i].valid & fragments[i].line = op.line end then
+  -- Same-line wait, on the fragment queue only. A fragment follows the older
+  -- fragment instead.
+  if (IsUpdate(op) | !FRAGMENT_FOLLOWS_FRAGMENT) &
+     exists i: FragmentIndex do fragments[i].valid & fragments[i].line = op.line end then
     return true;
   end;
   return false;
@@ -820,6 +892,7 @@ ruleset coherent: boolean; l: Line do
     inputs_left := inputs_left - 1;
     top_fragment.ahead := OwedResults(l);
     top_fragment.reserved := false;
+    top_fragment.chained := false;
     top_fragment.valid := true;
     if coherent then
       top_fragment.kind := COHERENT;
@@ -864,6 +937,7 @@ end;
 ruleset e: EvictionIndex do
   rule "top sends a back-invalidate west"
     evictions[e].valid & evictions[e].snoop = SNOOP_HELD &
+    (!SNOOP_WAITS_FOR_LINE | None(evictions[e].follows)) &
     !(exists v: EvictionIndex do evictions[v].valid & evictions[v].snoop = SNOOP_PICKED end)
   ==>
   begin
@@ -871,16 +945,20 @@ ruleset e: EvictionIndex do
   end;
 end;
 
-ruleset to_eviction: boolean; index: 0 .. 2; s: Socket do
+-- The top takes a response only while a merge line is free, since it cannot
+-- see beforehand whether the response is dirty.
+ruleset to_eviction: boolean; index: 0 .. 2; s: Socket; dirty: boolean do
   rule "a response arrives"
-    !response_port.valid &
+    !response_port.valid & merge_held < MERGE_LINES &
     (to_eviction & index < EVICTION_COUNT & evictions[index].valid &
      evictions[index].snoop = SNOOP_SEEN & evictions[index].waiting[s] |
-     !to_eviction & index < FRAGMENT_QUEUE_COUNT & fragments[index].valid & fragments[index].waiting[s])
+     !to_eviction & index < FRAGMENT_QUEUE_COUNT & fragments[index].valid & fragments[index].waiting[s] &
+     FragmentMaySnoop(fragments[index]))
   ==>
   begin
     response_port.valid := true;
     response_port.eviction := to_eviction;
+    response_port.dirty := dirty;
     response_port.index := index;
     response_port.socket := s;
   end;
@@ -932,6 +1010,9 @@ var fill_arrival: boolean;
 var fill_kept: boolean;
 var retiring: EvictionSet;
 var follows: EvictionSet;
+var chained: boolean;
+var predecessor: FragmentIndex;
+var retiring_fragment: boolean;
 var reserved: boolean;
 var candidate: Op;
 var from_queue: boolean;
@@ -945,6 +1026,8 @@ begin
   fill_arrival := IsFill(update_port);
 
   -- Issue arbiter: the queue head, or a port register past an empty queue
+  chained := false;
+  undefine predecessor;
   candidate := NoOp();
   from_queue := false;
   bypass_update := false;
@@ -965,7 +1048,18 @@ begin
       follows := NoEvictions();
     end;
     candidate.follows := follows;
-    candidate.reserved := IsCoherent(candidate) | !None(follows);
+    candidate.chained := FRAGMENT_FOLLOWS_FRAGMENT &
+                         exists i: FragmentIndex do fragments[i].valid & fragments[i].line = candidate.line end;
+    if candidate.chained then
+      candidate.predecessor := YoungestFragment(candidate.line);
+    else
+      undefine candidate.predecessor;
+    end;
+    chained := candidate.chained;
+    if chained then
+      predecessor := candidate.predecessor;
+    end;
+    candidate.reserved := IsCoherent(candidate) | !None(follows) | candidate.chained;
   end;
   issued := candidate.valid & !Stalled(candidate);
   cover "a fragment passes the empty input queue" issued & bypass_fragment;
@@ -978,8 +1072,29 @@ begin
     error "a lookup and an entry write meet on the macro port";
   end;
 
-  -- Result port, then every fragment drops the eviction that left
+  -- Result port, then every fragment drops the eviction or the older
+  -- fragment that left
+  retiring_fragment := !(action_stage.op.valid & action_stage.result) & grant < FRAGMENT_QUEUE_COUNT;
   SendResult(grant, retiring);
+  if retiring_fragment then
+    if chained then
+      if predecessor = grant then
+        chained := false;
+        undefine predecessor;
+      end;
+    end;
+    DropFragment(macro_stage.op, grant);
+    DropFragment(read_stage.op, grant);
+    DropFragment(action_stage.op, grant);
+    for i: FragmentIndex do
+      if fragments[i].valid & fragments[i].chained then
+        if fragments[i].predecessor = grant then
+          fragments[i].chained := false;
+          undefine fragments[i].predecessor;
+        end;
+      end;
+    end;
+  end;
   for e: EvictionIndex do
     if retiring[e] then
       follows[e] := false;
@@ -1037,6 +1152,12 @@ begin
     end;
     if IsFragment(candidate) then
       candidate.follows := follows;
+      candidate.chained := chained;
+      if chained then
+        candidate.predecessor := predecessor;
+      else
+        undefine candidate.predecessor;
+      end;
       candidate.reserved := reserved;
     end;
     macro_stage.op := candidate;
@@ -1163,6 +1284,14 @@ cover "two evictions of one line are live"
   exists d: EvictionIndex do exists e: EvictionIndex do
     d != e & evictions[d].valid & evictions[e].valid & evictions[d].line = evictions[e].line
   end end;
+
+cover "a fragment follows an older fragment of its line"
+  exists i: FragmentIndex do fragments[i].valid & fragments[i].chained end;
+
+cover "a dirty answer holds the merge line while another entry awaits answers"
+  merge_held = MERGE_LINES &
+  (exists i: FragmentIndex do fragments[i].valid & !Empty(fragments[i].waiting) end |
+   exists e: EvictionIndex do evictions[e].valid & !Empty(evictions[e].waiting) end);
 
 -- A later eviction of a line has all its answers while an older fragment of
 -- the line is still parked behind an earlier eviction.

@@ -2160,6 +2160,31 @@ module bowerbird_tb;
       report_error($sformatf("line %h: the younger write reached memory first", line));
   endtask
 
+  // Two 4 KB writes of one region of owned lines, with answers that come
+  // later for each line of a slice, so that the second write's fragments
+  // chain behind the first at entries that the retiring hits free in turn.
+  task automatic chains_over_queue_entries(int round);
+    line_t lines [$];
+    update_intent intent;
+    logic [39:0] base;
+    base = {24'h0f0000 + 24'(round), 16'h0000};
+    for (int k = 0; k < 64; k++) begin
+      lines.push_back(base[39:6] + 34'(k));
+      intent = tracker.add(lines[k], k % SOCKETS, UPDATE_OWNED_FILL);
+      peers.line_latency[lines[k]] = 60 + 12 * (k / 4) + 20 * round;
+    end
+    wait_taken(intent, 2000, "owned fills of the region written twice");
+    wait_cycles(60);
+    void'(requester.add(base, round == 0 ? 4096 : 2048, 1));
+    void'(requester.add(base, 4096, round == 1));
+    drain(5000);
+    foreach (lines[k]) begin
+      peers.line_latency.delete(lines[k]);
+      if (board.state_of(lines[k]).writes.size() < 1)
+        report_error($sformatf("line %h of the region written twice never reached memory", lines[k]));
+    end
+  endtask
+
   task automatic test_line_waits();
     int west_credits;
     directed_settings();
@@ -2180,6 +2205,8 @@ module bowerbird_tb;
     sink.ready_percent = 100;
     write_behind_waiting_write(1, 0);
     write_behind_waiting_write(0, 1);
+    for (int round = 0; round < 3; round++)
+      chains_over_queue_entries(round);
     expect_exact("line_waits");
   endtask
 
