@@ -673,9 +673,10 @@ commit, and both are fixed. R32 to R35 are open.
 
 We considered holding updates of a line from the creation of its eviction,
 either at the head of the slice's input queue or by setting the live-line
-entry at creation. That closes R30 only, needs a new slice port for the
-second form, and was measured in the past to cost throughput ("Sizing"). One
-rule, that nothing waits behind its own line except as a queue entry whose
+entry at creation. That closes R30 only and needs a new slice port for the
+second form. "Sizing" records that updates held behind an eviction of their
+line stopped the mesh port for whole peer round trips, and we did not measure
+either form again. One rule, that nothing waits behind its own line except as a queue entry whose
 snoop is held, covers R30, R31 and the second eviction of a line, and keeps
 the slice's ports as they were.
 
@@ -775,15 +776,15 @@ In these cases no fault was found:
        ``make slice-utilization`` on the next build.
      - slice layout run on commit 3d86e2d
    * - R34
-     - Three of the mutants drawn fall on one entry of the new logic in one
+     - Two of the mutants drawn fall on one entry of the owed snoops in one
        slice copy and survive: the allocation compare of ``entry_owed`` (an
-       entry of ``u_slice_ne``'s fragment queue), the clear of an eviction
-       entry's ``entry_owed`` (``u_slice_ne``) and the predecessor compare
-       of ``entry_follows`` (``u_slice_nw``). The bench owes snoops only at
-       fragment-queue entry 0 of each slice and eviction entry 2 of slice 0,
-       so a fault on any other entry goes unseen. The chains of fragments
-       reach every entry but four of ``u_slice_nw``. The bars still pass (26
-       of 30, 19 of 20).
+       entry of ``u_slice_ne``'s fragment queue) and the clear of an
+       eviction entry's ``entry_owed`` (``u_slice_ne``). The bench owes
+       snoops only at fragment-queue entry 0 of each slice and eviction
+       entry 2 of slice 0, so a fault on any other entry goes unseen. The
+       chains of fragments reach every entry of every slice, and the mutant
+       on the predecessor compare is caught. The bars pass (26 of 30, 20 of
+       20).
      - minor
      - A directed case that holds low entries with slow hits, as the
        ``evictions`` run does, before each owed snoop, and one that evicts
@@ -802,7 +803,7 @@ In these cases no fault was found:
      - message model, not yet changed
 
 The mutant and coverage run of the top passed: 26 of 30 mutants caught over
-all modules and 19 of 20 in control logic, 99.8% of lines and 98.9% of
+all modules and 20 of 20 in control logic, 99.8% of lines and 98.9% of
 branches. ``make model`` passed its six checks and found all nineteen
 expected counterexamples. The run of seven inputs no longer reaches a second
 eviction with all its answers while a fragment parked behind the first still

@@ -2171,17 +2171,42 @@ module bowerbird_tb;
     for (int k = 0; k < 64; k++) begin
       lines.push_back(base[39:6] + 34'(k));
       intent = tracker.add(lines[k], k % SOCKETS, UPDATE_OWNED_FILL);
-      peers.line_latency[lines[k]] = 60 + 12 * (k / 4) + 20 * round;
+      peers.line_latency[lines[k]] = 60 + 12 * ((round == 3) ? 15 - k / 4 : k / 4) + 20 * round;
     end
     wait_taken(intent, 2000, "owned fills of the region written twice");
     wait_cycles(60);
-    void'(requester.add(base, round == 0 ? 4096 : 2048, 1));
+    void'(requester.add(base, (round == 1 || round == 2) ? 2048 : 4096, 1));
     void'(requester.add(base, 4096, round == 1));
     drain(5000);
     foreach (lines[k]) begin
       peers.line_latency.delete(lines[k]);
       if (board.state_of(lines[k]).writes.size() < 1)
         report_error($sformatf("line %h of the region written twice never reached memory", lines[k]));
+    end
+  endtask
+
+  // Twenty hits of one slice hold entries 0 to 19, and writes of the same
+  // lines chain behind them at entries 20 to 23.
+  task automatic chains_at_top_entries(int slice);
+    line_t lines [$];
+    update_intent intent;
+    logic [39:0] base;
+    base = {24'h0f1000 + 24'(slice), 16'h0000} + 40'(256 * slice);
+    for (int request = 0; request < 5; request++)
+      for (int k = 0; k < 4; k++) begin
+        lines.push_back(base[39:6] + 34'(16 * request + k));
+        intent = tracker.add(lines[$], (request + k) % SOCKETS, UPDATE_OWNED_FILL);
+        peers.line_latency[lines[$]] = 150;
+      end
+    wait_taken(intent, 2000, "owned fills of one slice's lines");
+    wait_cycles(60);
+    for (int pass = 0; pass < 2; pass++)
+      for (int request = 0; request < 5; request++)
+        void'(requester.add(base + 40'(1024 * request), 256, pass == 0));
+    drain(5000);
+    foreach (lines[k]) begin
+      peers.line_latency.delete(lines[k]);
+      expect_writes(lines[k], 2, "line written twice in one slice");
     end
   endtask
 
@@ -2205,8 +2230,10 @@ module bowerbird_tb;
     sink.ready_percent = 100;
     write_behind_waiting_write(1, 0);
     write_behind_waiting_write(0, 1);
-    for (int round = 0; round < 3; round++)
+    for (int round = 0; round < 4; round++)
       chains_over_queue_entries(round);
+    for (int slice = 0; slice < SLICES; slice++)
+      chains_at_top_entries(slice);
     expect_exact("line_waits");
   endtask
 
