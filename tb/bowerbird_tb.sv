@@ -1561,7 +1561,7 @@ module bowerbird_tb;
   // withheld, so the first back-invalidate stays in the block while an owned
   // fill of the line passes it. The second eviction is then dirty and its
   // writeback shows at the south port. The first eviction's socket answers
-  // late, so the second eviction and the parked write finish together.
+  // late, and the second back-invalidate must wait until that answer is in.
   task automatic evict_behind_parked_write(int west_credits);
     localparam int SLICE = 0;
     localparam int SET = 97;
@@ -1651,12 +1651,15 @@ module bowerbird_tb;
     drain(3000);
     peers.socket_latency.delete();
 
-    // The parked write reaches memory ahead of the second eviction's writeback
+    // The second back-invalidate leaves after the first is answered, and the
+    // parked write reaches memory ahead of the second eviction's writeback
     first_snoop = snoop_since(line, first_socket, 0);
     second_snoop = snoop_since(line, owner, 0);
-    if (first_snoop == null || second_snoop == null || !first_snoop.eviction || !second_snoop.eviction ||
-        second_snoop.last_response_cycle >= first_snoop.last_response_cycle)
-      report_error($sformatf("line %h: the second back-invalidate was not answered ahead of the first", line));
+    if (first_snoop == null || second_snoop == null || !first_snoop.eviction || !second_snoop.eviction)
+      report_error($sformatf("line %h: both back-invalidates were not seen", line));
+    else if (second_snoop.cycle <= first_snoop.last_response_cycle)
+      report_error($sformatf("line %h: the second back-invalidate left at cycle %0d, before the first was answered at %0d",
+                             line, second_snoop.cycle, first_snoop.last_response_cycle));
     expect_writes(line, 2, "line evicted twice behind a noncoherent write");
     first = write_of(line, 0);
     second = write_of(line, 1);
@@ -2010,6 +2013,231 @@ module bowerbird_tb;
     expect_exact("snoop_queue");
   endtask
 
+  // TEST: LINE WAITS
+  // In each slice an eviction's back-invalidate waits for a west credit
+  // while an owned fill of its line passes it, and the new owner writes the
+  // line. A write of the line then hits the new entry behind the eviction.
+  // The new owner answers dirty at once and the old holder clean late, so
+  // four dirty lines would fill the merge buffer ahead of the answers that
+  // the evictions need.
+  task automatic eviction_behind_dirty_answers(int west_credits);
+    localparam int SET = 44;
+    line_t victims [SLICES];
+    line_t newcomers [SLICES];
+    update_intent owners [SLICES];
+    mesh_request writes [SLICES];
+    update_intent intent;
+    line_t other;
+    snoop_record back_invalidate;
+    snoop_record invalidate;
+    write_record write;
+    line_data_t expected;
+    int snoops_before;
+    int granted_before;
+
+    // Full sets, the line in way 0 owned by socket 0, and one more owned line
+    for (int way = 0; way < WAYS; way++)
+      for (int slice = 0; slice < SLICES; slice++) begin
+        intent = tracker.add(line_of(slice, SET, 24'h0d0000 + 24'(way)), way, UPDATE_OWNED_FILL);
+        if (way == 0)
+          victims[slice] = intent.line;
+      end
+    other = line_of(0, SET + 1, 24'h0d0100);
+    intent = tracker.add(other, 1, UPDATE_OWNED_FILL);
+    wait_taken(intent, 1000, "owned fills of the full sets");
+    wait_cycles(40);
+
+    // A write of the other line takes the only west credit, which the link keeps
+    granted_before = peers.credits_granted;
+    snoops_before = board.invalidate_snoops;
+    void'(requester.add(address_of(other), 64, 1));
+    for (int i = 0; i < 300 && board.invalidate_snoops == snoops_before; i++)
+      @(negedge clk);
+    peers.withhold_credits = 1;
+    if (board.invalidate_snoops - snoops_before != 1)
+      report_error("the write of the other line sent no invalidate on the only west credit");
+
+    // Evictions held in the block, a clean drop of the newcomer and an owned
+    // fill of the evicted line by socket 5, which then writes it
+    for (int slice = 0; slice < SLICES; slice++) begin
+      newcomers[slice] = line_of(slice, SET, 24'h0d0010);
+      intent = tracker.add(newcomers[slice], 6, UPDATE_OWNED_FILL);
+    end
+    wait_taken(intent, 400, "owned fill that evicts the line in way 0");
+    wait_cycles(40);
+    if (board.eviction_snoops != 0)
+      report_error("a back-invalidate left without a west credit");
+    foreach (newcomers[slice])
+      intent = tracker.add(newcomers[slice], 6, UPDATE_CLEAN_DROP);
+    wait_taken(intent, 400, "clean drop of the newcomer");
+    wait_cycles(40);
+    for (int slice = 0; slice < SLICES; slice++) begin
+      owners[slice] = tracker.add(victims[slice], 5, UPDATE_OWNED_FILL);
+      owners[slice].directed_modify = 1;
+      owners[slice].modify_data = random.data();
+      owners[slice].modify_mask = '1;
+    end
+    foreach (owners[slice])
+      wait_taken(owners[slice], 400, "owned fill past a held eviction");
+    wait_cycles(60);
+    foreach (victims[slice])
+      if (!peers.owns_dirty(victims[slice], 5))
+        report_error($sformatf("socket 5 did not modify line %h after its owned fill", victims[slice]));
+
+    // A 16-byte write of each evicted line, then the credits again, with the
+    // old holder answering late
+    foreach (victims[slice])
+      writes[slice] = requester.add(address_of(victims[slice], 16), 16, 1);
+    wait_beats(requester.beats_planned, 200);
+    wait_cycles(40);
+    peers.socket_latency[0] = 60;
+    peers.socket_latency[5] = 2;
+    peers.credit_total = west_credits;
+    peers.credits_to_grant = west_credits - (peers.credits_granted - granted_before);
+    peers.withhold_credits = 0;
+    drain(5000);
+    peers.socket_latency.delete();
+
+    // Each write follows its line's eviction and merges the dirty line
+    foreach (victims[slice]) begin
+      back_invalidate = snoop_since(victims[slice], 0, 0);
+      invalidate = snoop_since(victims[slice], 5, 0);
+      if (back_invalidate == null || invalidate == null || !back_invalidate.eviction || invalidate.eviction)
+        report_error($sformatf("line %h: the back-invalidate and the invalidate were not both seen",
+                               victims[slice]));
+      else if (invalidate.dirty == '0)
+        report_error($sformatf("line %h: socket 5 did not answer dirty", victims[slice]));
+      expect_writes(victims[slice], 1, "write behind an eviction with a dirty new owner");
+      write = write_of(victims[slice], 0);
+      expected = merge_bytes(owners[slice].modify_data, writes[slice].data[0], writes[slice].enables[0]);
+      if (write != null && (write.writeback || write.mask != '1 || write.data != expected))
+        report_error($sformatf("line %h: write %s with mask %h did not merge the dirty line", victims[slice],
+                               write.writeback ? "writeback" : "fragment", write.mask));
+    end
+  endtask
+
+  // A write of a line whose older write awaits its answer for 300 cycles,
+  // then a 4 KB write of other lines, offered back to back. Only one
+  // fragment awaits answers, so the port must take one beat a cycle.
+  task automatic write_behind_waiting_write(bit coherent, int index);
+    localparam int BEATS = 65;
+    line_t line;
+    mesh_request older;
+    mesh_request younger;
+    int snoops_before;
+    int taken_before;
+    int first_cycle;
+    int last_cycle;
+    line = line_of(index % SLICES, 20 + index, 24'h0e0000 + 24'(index));
+    apply_update(line, 2, UPDATE_OWNED_FILL, "owned fill ahead of two writes");
+    peers.line_latency[line] = 300;
+    snoops_before = board.invalidate_snoops;
+    older = requester.add(address_of(line), 64, 1);
+    for (int i = 0; i < 300 && board.invalidate_snoops == snoops_before; i++)
+      @(negedge clk);
+    if (board.invalidate_snoops == snoops_before)
+      report_error($sformatf("line %h: the first write sent no invalidate", line));
+
+    taken_before = requester.beats_taken;
+    younger = requester.add(address_of(line, 5), 1, coherent);
+    void'(requester.add({24'h0e1000 + 24'(index), 16'h0000}, 4096, 0));
+    first_cycle = -1;
+    last_cycle = -1;
+    for (int i = 0; i < 1000 && requester.beats_taken - taken_before < BEATS; i++) begin
+      @(negedge clk);
+      if (first_cycle < 0 && requester.beats_taken > taken_before)
+        first_cycle = cycle;
+    end
+    last_cycle = cycle;
+    $display("INFO %s write behind a waiting write of its line: %0d beats in %0d cycles",
+             coherent ? "coherent" : "noncoherent", requester.beats_taken - taken_before, last_cycle - first_cycle + 1);
+    if (requester.beats_taken - taken_before < BEATS || last_cycle - first_cycle + 1 > BEATS + 5)
+      report_error($sformatf("line %h: %0d beats behind a write that awaits its answer took %0d cycles, expected %0d",
+                             line, requester.beats_taken - taken_before, last_cycle - first_cycle + 1, BEATS));
+    drain(3000);
+    peers.line_latency.delete(line);
+    expect_writes(line, 2, "write behind a waiting write of its line");
+    if (write_of(line, 0) != null && write_of(line, 0).fragment > write_of(line, 1).fragment)
+      report_error($sformatf("line %h: the younger write reached memory first", line));
+  endtask
+
+  // Two 4 KB writes of one region of owned lines, with answers that come
+  // later for each line of a slice, so that the second write's fragments
+  // chain behind the first at entries that the retiring hits free in turn.
+  task automatic chains_over_queue_entries(int round);
+    line_t lines [$];
+    update_intent intent;
+    logic [39:0] base;
+    base = {24'h0f0000 + 24'(round), 16'h0000};
+    for (int k = 0; k < 64; k++) begin
+      lines.push_back(base[39:6] + 34'(k));
+      intent = tracker.add(lines[k], k % SOCKETS, UPDATE_OWNED_FILL);
+      peers.line_latency[lines[k]] = 60 + 12 * ((round == 3) ? 15 - k / 4 : k / 4) + 20 * round;
+    end
+    wait_taken(intent, 2000, "owned fills of the region written twice");
+    wait_cycles(60);
+    void'(requester.add(base, (round == 1 || round == 2) ? 2048 : 4096, 1));
+    void'(requester.add(base, 4096, round == 1));
+    drain(5000);
+    foreach (lines[k]) begin
+      peers.line_latency.delete(lines[k]);
+      if (board.state_of(lines[k]).writes.size() < 1)
+        report_error($sformatf("line %h of the region written twice never reached memory", lines[k]));
+    end
+  endtask
+
+  // Twenty hits of one slice hold entries 0 to 19, and writes of the same
+  // lines chain behind them at entries 20 to 23.
+  task automatic chains_at_top_entries(int slice);
+    line_t lines [$];
+    update_intent intent;
+    logic [39:0] base;
+    base = {24'h0f1000 + 24'(slice), 16'h0000} + 40'(256 * slice);
+    for (int request = 0; request < 5; request++)
+      for (int k = 0; k < 4; k++) begin
+        lines.push_back(base[39:6] + 34'(16 * request + k));
+        intent = tracker.add(lines[$], (request + k) % SOCKETS, UPDATE_OWNED_FILL);
+        peers.line_latency[lines[$]] = 150;
+      end
+    wait_taken(intent, 2000, "owned fills of one slice's lines");
+    wait_cycles(60);
+    for (int pass = 0; pass < 2; pass++)
+      for (int request = 0; request < 5; request++)
+        void'(requester.add(base + 40'(1024 * request), 256, pass == 0));
+    drain(5000);
+    foreach (lines[k]) begin
+      peers.line_latency.delete(lines[k]);
+      expect_writes(lines[k], 2, "line written twice in one slice");
+    end
+  endtask
+
+  task automatic test_line_waits();
+    int west_credits;
+    directed_settings();
+    peers.retry_discarded = 0;
+    west_credits = peers.credit_total;
+    peers.credit_total = 1;
+    start_up();
+    eviction_behind_dirty_answers(west_credits);
+
+    // Sixteen west credits, all returned the cycle after use
+    peers.credits_to_grant = 16 - peers.credit_total;
+    peers.credit_latency_min = 1;
+    peers.credit_latency_max = 1;
+    memory.credit_latency_min = 1;
+    memory.credit_latency_max = 1;
+    memory.ack_latency_min = 2;
+    memory.ack_latency_max = 6;
+    sink.ready_percent = 100;
+    write_behind_waiting_write(1, 0);
+    write_behind_waiting_write(0, 1);
+    for (int round = 0; round < 4; round++)
+      chains_over_queue_entries(round);
+    for (int slice = 0; slice < SLICES; slice++)
+      chains_at_top_entries(slice);
+    expect_exact("line_waits");
+  endtask
+
   // TEST: CORE RESET
   task automatic test_core_reset();
     logic [31:0] status;
@@ -2317,7 +2545,11 @@ module bowerbird_tb;
   task automatic run_test(string name);
     case (name)
       "workload": test_workload();
-      "bist": test_bist();
+      "bist": begin
+        test_bist();
+        core_reset_assert();
+        test_bist_refusal();
+      end
       "ordering": test_ordering();
       "updates": test_updates();
       "snoop_fill": test_snoop_fill();
@@ -2329,6 +2561,7 @@ module bowerbird_tb;
       "victim_sets": test_victim_sets();
       "snoop_queue": test_snoop_queue();
       "core_reset_answer": test_core_reset_answer();
+      "line_waits": test_line_waits();
       default: report_error($sformatf("unknown test %s", name));
     endcase
   endtask
