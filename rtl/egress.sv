@@ -91,8 +91,6 @@ module egress
   logic [MERGE_LINES-1:0]                 stage_c_hit;
   logic [PARTIAL_TAG_BITS-1:0]            stage_c_tag;
   logic [3:0]                             stage_c_request;
-  logic [LINE_BITS-1:0]                   stage_c_first_line;   // the request's first line
-  logic [LINE_BITS-1:0]                   stage_c_eviction_line;
   logic                                   wrapped;
   logic [LINE_BITS-1:0]                   fragment_line;
   logic [LINE_BITS-1:0]                   write_line;
@@ -244,8 +242,6 @@ module egress
     stage_c_hit <= stage_b_hit;
     stage_c_tag <= slot_lookup_tag;
     stage_c_request <= slot_lookup_request;
-    stage_c_first_line <= request_lookup_line;
-    stage_c_eviction_line <= eviction_lookup_line;
   end
 
   always_comb begin
@@ -272,16 +268,13 @@ module egress
 
   // LINE REBUILD
   // A fragment's line is its request's first line plus at most 64, so its low 12 bits are the slot's partial
-  // tag and the upper bits are the first line's, plus one where the low bits wrapped. The request's first
-  // line and the eviction's line are looked up in stage B and registered, because the lookup behind
-  // stage C's request register missed setup by 100 ps at the top's global route. Both entries stay
-  // steady from before stage B until the write leaves stage C.
-  assign request_lookup_index = slot_lookup_request;
-  assign eviction_lookup_index = {stage_b_slice, stage_b.id[1:0]};
-  assign wrapped = stage_c_tag < stage_c_first_line[PARTIAL_TAG_BITS-1:0];
-  assign fragment_line = {stage_c_first_line[LINE_BITS-1:PARTIAL_TAG_BITS] + (LINE_BITS - PARTIAL_TAG_BITS)'(wrapped),
+  // tag and the upper bits are the first line's, plus one where the low bits wrapped.
+  assign request_lookup_index = stage_c_request;
+  assign eviction_lookup_index = {stage_c_slice, stage_c.id[1:0]};
+  assign wrapped = stage_c_tag < request_lookup_line[PARTIAL_TAG_BITS-1:0];
+  assign fragment_line = {request_lookup_line[LINE_BITS-1:PARTIAL_TAG_BITS] + (LINE_BITS - PARTIAL_TAG_BITS)'(wrapped),
                           stage_c_tag};
-  assign write_line = stage_c.eviction ? stage_c_eviction_line : fragment_line;
+  assign write_line = stage_c.eviction ? eviction_lookup_line : fragment_line;
 
   // RELEASES
   // Slot, live-line entry, eviction id and merge line are freed in the cycle the write enters the port register.
