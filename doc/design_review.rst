@@ -914,35 +914,3 @@ check or timing on the change. The answer's clock gate now takes
 ``access_valid`` with the reset term inside it, and the 33 answer registers
 lose their reset multiplexers. The 40 ns bound was worked by hand and is not
 simulated near its edge.
-
-Review of the egress line lookup in stage B
--------------------------------------------
-
-Commit ecee17a moves egress's lookups of the request's first line and of
-the eviction's line from stage C to stage B, and registers both into stage
-C, which keeps the 12-bit wrap compare and the 22-bit increment. The reason
-is the setup miss of ``mem_wr_command`` at the top's global route
-(top-grt-17, -101.2 ps), where stage C's request register selected one of
-16 first lines across the spine. We read ``egress`` and ``live_line_table``
-against the specification's "Units" (egress and the live-line table) and
-"Ordering and hazards".
-
-In these cases no fault was found, by reading:
-
-- Request entry. It is written with the request's first beat and freed
-  only at the request's completion, which waits for the acknowledgement of
-  every write of the request. A fragment in stage B has not yet been
-  written, so its request's entry is steady from stage B to stage C.
-- Eviction entry. It is set while the back-invalidate is in the west port
-  register and cleared by egress in stage C. An eviction's result reaches
-  egress only after every answer, so the entry is set before stage B and
-  cleared by this write itself.
-- Index. Stage B's ``slot_lookup_request`` is the value that stage C's
-  request register held before, one cycle earlier, read from the same slot
-  entry, which stays live until stage C clears it.
-
-The top's bench passed 12 of 12 runs with the workload at 1,000, and every
-memory write's address is compared with the reference model's. We did not
-add an assertion for the steadiness of the two entries. Stage B now carries
-the 128-entry slot lookup and the 16-entry line lookup in one cycle, and
-its timing is read on the next top.

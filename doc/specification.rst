@@ -1116,7 +1116,7 @@ outlines are the die-area goal from the RTL freeze on: a slice of
 slice's arrays as packed vectors, so that sign-off's register correspondence
 pairs every register by name, and computes the lookup's reservation count
 ahead of the issue decision, the routed slice's worst setup path. Both were
-the last changes that the routed runs called for. Seven later changes, each
+the last changes that the routed runs called for. Six later changes, each
 the answer to a sign-off miss, were made in the RTL itself and both levels
 rebuilt from their sources, since each changes registers or sizes that an
 ECO on the routed database cannot carry:
@@ -1134,11 +1134,7 @@ ECO on the routed database cannot carry:
   (commit 83ab487), for a deadlock of the west response port, and fragments
   follow an older fragment of their line in the fragment queue instead of
   waiting at the head (commit 3d86e2d), for the throughput goal. Together
-  they add 214 flops to the slice;
-- egress looks up the request's first line and the eviction's line in
-  stage B and registers them (commit ecee17a), for the setup miss of the
-  south port's command register at the top's global route (top-grt-17). It
-  adds 68 flops to the top and no cycle.
+  they add 214 flops to the slice.
 
 One more change answers a fault of function rather than a sign-off miss.
 The register crossing's 33 answer registers lost their core reset, and the
