@@ -773,6 +773,50 @@ core.
      - not run
      - 81,102
      - :doc:`closure`
+   * - slice-route-14
+     - ``snoop_slice``
+     - 9b96c8e
+     - slice-route-13's RTL from synthesis to its views (3 threads), for the ECO stage's trial and the top's views while the slice's RTL changed
+     - +16.2 (ECO stage's extraction)
+     - 0
+     - +16.5
+     - 0
+     - not run
+     - 13,998
+     - :doc:`closure`
+   * - slice-eco-3
+     - ``snoop_slice``
+     - 9909fe8 and 9b96c8e (stage)
+     - the ECO stage on slice-route-14's route with the top's margins, nothing to repair; router patches in the database written: 0 of 52,023 with the stage at 9909fe8, 52,023 of 52,023 at 9b96c8e
+     - +16.2
+     - 0
+     - +16.5
+     - 0
+     - not run
+     - 13,998
+     - :doc:`closure`
+   * - top-grt-17
+     - ``bowerbird``
+     - 4f0a6ea in the top
+     - the top from synthesis to the global route on slice-route-14's views (12 threads); placement -76.3 ps, tree -153.3 ps; fails on ``mem_wr_command`` from egress's first-line lookup
+     - -101.2 (global route)
+     - -1,482
+     - +10.0
+     - 0 (30.61%)
+     - not run
+     - 81,102
+     - :doc:`closure`
+   * - top-place-18
+     - ``bowerbird``
+     - ecee17a (taken back in a885ed9)
+     - top-grt-17 with egress's line lookups in stage B; stopped in its tree stage
+     - -408.2 (placement)
+     - -29,221
+     - not read
+     - not run
+     - not run
+     - 81,102
+     - :doc:`closure`
    * - top-cts-gates-1
      - ``bowerbird``
      - ec59af7 (branch ``clock-gate-split``)
