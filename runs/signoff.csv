@@ -16,15 +16,15 @@ bowerbird,timed_endpoints,79141
 bowerbird,wire_length_um,821881
 snoop_slice,bench_bist_cycles,2565
 snoop_slice,bench_fragments_per_kcycle,1000
-snoop_slice,cell_area_um2,4395.04
+snoop_slice,cell_area_um2,4620.36
 snoop_slice,core_area_um2,13998.2
 snoop_slice,die_area_um2,14113.4
 snoop_slice,excepted_endpoints,0
 snoop_slice,exceptions,5
-snoop_slice,hold_slack_ns,0.016991
+snoop_slice,hold_slack_ns,0.016266
 snoop_slice,period_ns,1
-snoop_slice,power_mw,46.1465
-snoop_slice,setup_slack_ns,0.016201
-snoop_slice,synth_cells,28427
-snoop_slice,timed_endpoints,31416
-snoop_slice,wire_length_um,173362
+snoop_slice,power_mw,46.6509
+snoop_slice,setup_slack_ns,0.011732
+snoop_slice,synth_cells,29770
+snoop_slice,timed_endpoints,32700
+snoop_slice,wire_length_um,179747
