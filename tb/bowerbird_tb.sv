@@ -2019,9 +2019,14 @@ module bowerbird_tb;
   // line. A write of the line then hits the new entry behind the eviction.
   // The new owner answers dirty at once and the old holder clean late, so
   // four dirty lines would fill the merge buffer ahead of the answers that
-  // the evictions need.
-  task automatic eviction_behind_dirty_answers(int west_credits);
+  // the evictions need. Hits of other lines ahead of those writes hold the
+  // lowest fragment-queue entries of every slice, so each write's snoop is
+  // held at the entry numbered held_entries.
+  task automatic eviction_behind_dirty_answers(int west_credits, int held_entries);
     localparam int SET = 44;
+    logic [39:0] held_base;
+    line_t held [$];
+    int evictions_before;
     line_t victims [SLICES];
     line_t newcomers [SLICES];
     update_intent owners [SLICES];
@@ -2045,9 +2050,20 @@ module bowerbird_tb;
     other = line_of(0, SET + 1, 24'h0d0100);
     intent = tracker.add(other, 1, UPDATE_OWNED_FILL);
     wait_taken(intent, 1000, "owned fills of the full sets");
+
+    // Shared lines for the hits that hold the low entries, in two 4 KB blocks
+    held_base = {24'h0d2000, 16'h0000};
+    for (int slice = 0; slice < SLICES; slice++)
+      for (int n = 0; n < held_entries; n++) begin
+        held.push_back(held_base[39:6] + 34'(16 * (n / 4) + 4 * slice + n % 4));
+        intent = tracker.add(held[$], 1 + n % 4, UPDATE_SHARED_FILL);
+      end
+    if (held.size() > 0)
+      wait_taken(intent, 1000, "fills of the lines that hold the low entries");
     wait_cycles(40);
 
     // A write of the other line takes the only west credit, which the link keeps
+    evictions_before = board.eviction_snoops;
     granted_before = peers.credits_granted;
     snoops_before = board.invalidate_snoops;
     void'(requester.add(address_of(other), 64, 1));
@@ -2065,7 +2081,7 @@ module bowerbird_tb;
     end
     wait_taken(intent, 400, "owned fill that evicts the line in way 0");
     wait_cycles(40);
-    if (board.eviction_snoops != 0)
+    if (board.eviction_snoops != evictions_before)
       report_error("a back-invalidate left without a west credit");
     foreach (newcomers[slice])
       intent = tracker.add(newcomers[slice], 6, UPDATE_CLEAN_DROP);
@@ -2084,8 +2100,14 @@ module bowerbird_tb;
       if (!peers.owns_dirty(victims[slice], 5))
         report_error($sformatf("socket 5 did not modify line %h after its owned fill", victims[slice]));
 
-    // A 16-byte write of each evicted line, then the credits again, with the
-    // old holder answering late
+    // Writes of the held lines, which miss elsewhere, then a 16-byte write of
+    // each evicted line, then the credits again, with the old holder
+    // answering late
+    if (held_entries > 0) begin
+      void'(requester.add(held_base, 4096, 1));
+      void'(requester.add(held_base + 40'd4096, 4096, 1));
+      wait_beats(requester.beats_planned, 600);
+    end
     foreach (victims[slice])
       writes[slice] = requester.add(address_of(victims[slice], 16), 16, 1);
     wait_beats(requester.beats_planned, 200);
@@ -2097,6 +2119,8 @@ module bowerbird_tb;
     peers.withhold_credits = 0;
     drain(5000);
     peers.socket_latency.delete();
+    foreach (held[k])
+      expect_writes(held[k], 1, "write of a line that holds a low entry");
 
     // Each write follows its line's eviction and merges the dirty line
     foreach (victims[slice]) begin
@@ -2218,7 +2242,18 @@ module bowerbird_tb;
     west_credits = peers.credit_total;
     peers.credit_total = 1;
     start_up();
-    eviction_behind_dirty_answers(west_credits);
+    eviction_behind_dirty_answers(west_credits, 0);
+
+    // The same with the snoops held at every higher entry, each after a core
+    // reset that takes the west credits back
+    for (int entry = 1; entry < FRAGMENT_QUEUE_DEPTH; entry++) begin
+      core_reset_assert();
+      wait_cycles(10);
+      peers.credit_total = 1;
+      core_reset_release();
+      wait_ports_open();
+      eviction_behind_dirty_answers(west_credits, entry);
+    end
 
     // Sixteen west credits, all returned the cycle after use
     peers.credits_to_grant = 16 - peers.credit_total;
