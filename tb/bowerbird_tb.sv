@@ -1562,9 +1562,13 @@ module bowerbird_tb;
   // fill of the line passes it. The second eviction is then dirty and its
   // writeback shows at the south port. The first eviction's socket answers
   // late, and the second back-invalidate must wait until that answer is in.
-  task automatic evict_behind_parked_write(int west_credits);
-    localparam int SLICE = 0;
+  // Hits of other lines of the slice arrive back to back around that answer,
+  // so the held back-invalidate becomes due in a cycle in which the slice
+  // also makes a new snoop.
+  task automatic evict_behind_parked_write(int west_credits, int slice, int burst_lead);
     localparam int SET = 97;
+    localparam int ANSWER = 200;         // latency of the first eviction's socket
+    line_t burst [$];
     line_t line;
     line_t touched;
     int first_way;
@@ -1580,15 +1584,23 @@ module bowerbird_tb;
     int neighbour_sockets [2];
     int granted_before;
 
-    // Full sets, and the line that the next allocation evicts
-    fill_set(SLICE, SET, "fills of the set evicted twice");
-    for (int k = 0; k < 2; k++) begin
-      fill_set(SLICE, SET + 1 + k, "fills of a neighbouring set");
-      neighbour_victims[k] = victim_of(SLICE, SET + 1 + k);
-      neighbour_sockets[k] = board.filter.victim_way(SLICE, SET + 1 + k);
+    // Lines for the burst of hits, 24 lines in six 256-byte blocks
+    for (int k = 0; k < 24; k++) begin
+      burst.push_back(line_of(slice, k, 24'h0d1000 + 24'(slice)));
+      owned = tracker.add(burst[k], 1 + k % 4, UPDATE_SHARED_FILL);
+      peers.line_latency[burst[k]] = 300;
     end
-    line = victim_of(SLICE, SET);
-    first_way = board.filter.victim_way(SLICE, SET);
+    wait_taken(owned, 400, "fills of the lines hit in the burst");
+
+    // Full sets, and the line that the next allocation evicts
+    fill_set(slice, SET, "fills of the set evicted twice");
+    for (int k = 0; k < 2; k++) begin
+      fill_set(slice, SET + 1 + k, "fills of a neighbouring set");
+      neighbour_victims[k] = victim_of(slice, SET + 1 + k);
+      neighbour_sockets[k] = board.filter.victim_way(slice, SET + 1 + k);
+    end
+    line = victim_of(slice, SET);
+    first_way = board.filter.victim_way(slice, SET);
     first_socket = first_way;            // fill_set gives way w to socket w
     dropped_way = (first_way + 1) % WAYS;
     owner = (first_socket + 3) % SOCKETS;
@@ -1598,8 +1610,8 @@ module bowerbird_tb;
     // 2. The three fills are offered back to back, before the east port can
     // close on the first two evictions, so all three are taken.
     for (int k = 0; k < 2; k++)
-      void'(tracker.add(fresh_line(SLICE, SET + 1 + k), owner, UPDATE_SHARED_FILL));
-    apply_update(fresh_line(SLICE, SET), owner, UPDATE_SHARED_FILL, "allocation that evicts the line");
+      void'(tracker.add(fresh_line(slice, SET + 1 + k), owner, UPDATE_SHARED_FILL));
+    apply_update(fresh_line(slice, SET), owner, UPDATE_SHARED_FILL, "allocation that evicts the line");
 
     // Two credits let the neighbouring back-invalidates leave, and the rest
     // stay with the peers until the second eviction
@@ -1617,7 +1629,7 @@ module bowerbird_tb;
                                neighbour_victims[k]));
 
     // A clean drop frees the next way, and an owned fill of the line takes it without a victim
-    apply_update(line_of(SLICE, SET, board.filter.entries[SLICE][SET][dropped_way].tag), dropped_way,
+    apply_update(line_of(slice, SET, board.filter.entries[slice][SET][dropped_way].tag), dropped_way,
                  UPDATE_CLEAN_DROP, "clean drop in the set evicted twice");
     owned = tracker.add(line, owner, UPDATE_OWNED_FILL);
     owned.directed_modify = 1;
@@ -1627,11 +1639,11 @@ module bowerbird_tb;
     wait_cycles(60);
 
     // Touches until the line is the next victim
-    for (int k = 0; k < 2 * WAYS && victim_of(SLICE, SET) != line; k++) begin
-      touched = victim_of(SLICE, SET);
+    for (int k = 0; k < 2 * WAYS && victim_of(slice, SET) != line; k++) begin
+      touched = victim_of(slice, SET);
       apply_update(touched, socket_without(touched), UPDATE_SHARED_FILL, "touch of the set evicted twice");
     end
-    if (victim_of(SLICE, SET) != line)
+    if (victim_of(slice, SET) != line)
       report_error($sformatf("line %h did not become the victim of its set again", line));
     if (!peers.owns_dirty(line, owner))
       report_error($sformatf("socket %0d did not modify line %h after its owned fill", owner, line));
@@ -1643,19 +1655,35 @@ module bowerbird_tb;
     expect_writes(line, 0, "noncoherent write behind an eviction without west credits");
 
     // Second eviction, then the credits
-    apply_update(fresh_line(SLICE, SET), owner, UPDATE_SHARED_FILL, "allocation that evicts the line again");
-    peers.socket_latency[first_socket] = 200;
+    apply_update(fresh_line(slice, SET), owner, UPDATE_SHARED_FILL, "allocation that evicts the line again");
+    peers.socket_latency[first_socket] = ANSWER;
+    peers.exact_socket_latency = 1;
     peers.credit_total = west_credits;
     peers.credits_to_grant = west_credits - 2;
     peers.withhold_credits = 0;
+    for (int i = 0; i < 300 && snoop_since(line, first_socket, 0) == null; i++)
+      @(negedge clk);
+    first_snoop = snoop_since(line, first_socket, 0);
+    if (first_snoop == null)
+      report_error($sformatf("line %h: the first back-invalidate did not leave on the returned credits", line));
+    else begin
+      wait_cycles(first_snoop.cycle + ANSWER - burst_lead - cycle);
+      for (int k = 0; k < burst.size(); k += 4)
+        void'(requester.add(address_of(burst[k]), 256, 1));
+    end
     drain(3000);
     peers.socket_latency.delete();
+    peers.exact_socket_latency = 0;
+    foreach (burst[k])
+      peers.line_latency.delete(burst[k]);
 
     // The second back-invalidate leaves after the first is answered, and the
     // parked write reaches memory ahead of the second eviction's writeback
     first_snoop = snoop_since(line, first_socket, 0);
     second_snoop = snoop_since(line, owner, 0);
-    if (first_snoop == null || second_snoop == null || !first_snoop.eviction || !second_snoop.eviction)
+    if (first_snoop == null || second_snoop == null)
+      report_error($sformatf("line %h: both back-invalidates were not seen", line));
+    else if (!first_snoop.eviction || !second_snoop.eviction)
       report_error($sformatf("line %h: both back-invalidates were not seen", line));
     else if (second_snoop.cycle <= first_snoop.last_response_cycle)
       report_error($sformatf("line %h: the second back-invalidate left at cycle %0d, before the first was answered at %0d",
@@ -1693,7 +1721,19 @@ module bowerbird_tb;
     west_credits = peers.credit_total;
     peers.credit_total = 0;
     start_up();
-    evict_behind_parked_write(west_credits);
+    evict_behind_parked_write(west_credits, 0, 9);
+
+    // The same in every slice, each time after a core reset that takes the
+    // west credits back. The burst's hits reach the slice three in every six
+    // cycles, so each slice takes it twice, three cycles apart.
+    for (int round = 1; round < 2 * SLICES; round++) begin
+      core_reset_assert();
+      wait_cycles(10);
+      peers.credit_total = 0;
+      core_reset_release();
+      wait_ports_open();
+      evict_behind_parked_write(west_credits, round / 2, (round % 2 == 0) ? 9 : 12);
+    end
 
     for (int slice = 0; slice < SLICES; slice++) begin
 

@@ -458,6 +458,7 @@ package neighbour_models;
     int latency_max;
     int line_latency [line_t];           // fixed response latency of some lines
     int socket_latency [int];            // fixed response latency of some sockets
+    bit exact_socket_latency;            // those sockets answer without the usual jitter
     int awaiting_limit;                  // invalidate snoops awaiting answers
     int awaiting_margin;                 // early answers start this far below the limit
     int awaiting;
@@ -495,6 +496,7 @@ package neighbour_models;
       awaiting_peak = 0;
       awaiting_sum = 0;
       retry_discarded = 1;
+      exact_socket_latency = 0;
       credit_total = 16;
       credit_latency_min = 2;
       credit_latency_max = 6;
@@ -664,6 +666,7 @@ package neighbour_models;
       snoop_record snoop;
       peer_response response;
       int latency;
+      int jitter;
       snoop = new();
       snoop.number = snoops_seen;
       snoop.line = data[33:0];
@@ -698,7 +701,11 @@ package neighbour_models;
         response.socket = s;
         response.dirty = owns_dirty(snoop.line, s);
         response.data = response.dirty ? data_of(snoop.line, s) : random.data();
-        response.ready_cycle = cycle + (socket_latency.exists(s) ? socket_latency[s] : latency) + random.below(4);
+        jitter = random.below(4);
+        if (socket_latency.exists(s))
+          response.ready_cycle = cycle + socket_latency[s] + (exact_socket_latency ? 0 : jitter);
+        else
+          response.ready_cycle = cycle + latency + jitter;
         if (response.dirty) begin
           dirty_responses++;
           snoop.dirty[s] = 1'b1;
