@@ -786,10 +786,14 @@ In these cases no fault was found:
        on the predecessor compare is caught. The bars pass (26 of 30, 20 of
        20).
      - minor
-     - A directed case that holds low entries with slow hits, as the
-       ``evictions`` run does, before each owed snoop, and one that evicts
-       a line twice in every slice.
-     - mutant run
+     - The write behind an eviction is held at every fragment-queue entry
+       of every slice in turn, with hits of other lines in the entries
+       below. A line is evicted twice in every slice, and hits of the slice
+       arrive while the first eviction's answer comes in, so the second
+       back-invalidate becomes due in a cycle with a new snoop. Both
+       mutants are caught.
+     - bench runs ``line_waits`` (first part, entries 0 to 23) and
+       ``evictions`` (first part, every slice)
    * - R35
      - The message model still sends a parked write's invalidate at once
        and holds a write at the slice while an older write of its line is
