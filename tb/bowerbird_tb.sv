@@ -1562,9 +1562,13 @@ module bowerbird_tb;
   // fill of the line passes it. The second eviction is then dirty and its
   // writeback shows at the south port. The first eviction's socket answers
   // late, and the second back-invalidate must wait until that answer is in.
-  task automatic evict_behind_parked_write(int west_credits);
-    localparam int SLICE = 0;
+  // Hits of other lines of the slice arrive back to back around that answer,
+  // so the held back-invalidate becomes due in a cycle in which the slice
+  // also makes a new snoop.
+  task automatic evict_behind_parked_write(int west_credits, int slice, int burst_lead);
     localparam int SET = 97;
+    localparam int ANSWER = 200;         // latency of the first eviction's socket
+    line_t burst [$];
     line_t line;
     line_t touched;
     int first_way;
@@ -1580,15 +1584,23 @@ module bowerbird_tb;
     int neighbour_sockets [2];
     int granted_before;
 
-    // Full sets, and the line that the next allocation evicts
-    fill_set(SLICE, SET, "fills of the set evicted twice");
-    for (int k = 0; k < 2; k++) begin
-      fill_set(SLICE, SET + 1 + k, "fills of a neighbouring set");
-      neighbour_victims[k] = victim_of(SLICE, SET + 1 + k);
-      neighbour_sockets[k] = board.filter.victim_way(SLICE, SET + 1 + k);
+    // Lines for the burst of hits, 24 lines in six 256-byte blocks
+    for (int k = 0; k < 24; k++) begin
+      burst.push_back(line_of(slice, k, 24'h0d1000 + 24'(slice)));
+      owned = tracker.add(burst[k], 1 + k % 4, UPDATE_SHARED_FILL);
+      peers.line_latency[burst[k]] = 300;
     end
-    line = victim_of(SLICE, SET);
-    first_way = board.filter.victim_way(SLICE, SET);
+    wait_taken(owned, 400, "fills of the lines hit in the burst");
+
+    // Full sets, and the line that the next allocation evicts
+    fill_set(slice, SET, "fills of the set evicted twice");
+    for (int k = 0; k < 2; k++) begin
+      fill_set(slice, SET + 1 + k, "fills of a neighbouring set");
+      neighbour_victims[k] = victim_of(slice, SET + 1 + k);
+      neighbour_sockets[k] = board.filter.victim_way(slice, SET + 1 + k);
+    end
+    line = victim_of(slice, SET);
+    first_way = board.filter.victim_way(slice, SET);
     first_socket = first_way;            // fill_set gives way w to socket w
     dropped_way = (first_way + 1) % WAYS;
     owner = (first_socket + 3) % SOCKETS;
@@ -1598,8 +1610,8 @@ module bowerbird_tb;
     // 2. The three fills are offered back to back, before the east port can
     // close on the first two evictions, so all three are taken.
     for (int k = 0; k < 2; k++)
-      void'(tracker.add(fresh_line(SLICE, SET + 1 + k), owner, UPDATE_SHARED_FILL));
-    apply_update(fresh_line(SLICE, SET), owner, UPDATE_SHARED_FILL, "allocation that evicts the line");
+      void'(tracker.add(fresh_line(slice, SET + 1 + k), owner, UPDATE_SHARED_FILL));
+    apply_update(fresh_line(slice, SET), owner, UPDATE_SHARED_FILL, "allocation that evicts the line");
 
     // Two credits let the neighbouring back-invalidates leave, and the rest
     // stay with the peers until the second eviction
@@ -1617,7 +1629,7 @@ module bowerbird_tb;
                                neighbour_victims[k]));
 
     // A clean drop frees the next way, and an owned fill of the line takes it without a victim
-    apply_update(line_of(SLICE, SET, board.filter.entries[SLICE][SET][dropped_way].tag), dropped_way,
+    apply_update(line_of(slice, SET, board.filter.entries[slice][SET][dropped_way].tag), dropped_way,
                  UPDATE_CLEAN_DROP, "clean drop in the set evicted twice");
     owned = tracker.add(line, owner, UPDATE_OWNED_FILL);
     owned.directed_modify = 1;
@@ -1627,11 +1639,11 @@ module bowerbird_tb;
     wait_cycles(60);
 
     // Touches until the line is the next victim
-    for (int k = 0; k < 2 * WAYS && victim_of(SLICE, SET) != line; k++) begin
-      touched = victim_of(SLICE, SET);
+    for (int k = 0; k < 2 * WAYS && victim_of(slice, SET) != line; k++) begin
+      touched = victim_of(slice, SET);
       apply_update(touched, socket_without(touched), UPDATE_SHARED_FILL, "touch of the set evicted twice");
     end
-    if (victim_of(SLICE, SET) != line)
+    if (victim_of(slice, SET) != line)
       report_error($sformatf("line %h did not become the victim of its set again", line));
     if (!peers.owns_dirty(line, owner))
       report_error($sformatf("socket %0d did not modify line %h after its owned fill", owner, line));
@@ -1643,19 +1655,35 @@ module bowerbird_tb;
     expect_writes(line, 0, "noncoherent write behind an eviction without west credits");
 
     // Second eviction, then the credits
-    apply_update(fresh_line(SLICE, SET), owner, UPDATE_SHARED_FILL, "allocation that evicts the line again");
-    peers.socket_latency[first_socket] = 200;
+    apply_update(fresh_line(slice, SET), owner, UPDATE_SHARED_FILL, "allocation that evicts the line again");
+    peers.socket_latency[first_socket] = ANSWER;
+    peers.exact_socket_latency = 1;
     peers.credit_total = west_credits;
     peers.credits_to_grant = west_credits - 2;
     peers.withhold_credits = 0;
+    for (int i = 0; i < 300 && snoop_since(line, first_socket, 0) == null; i++)
+      @(negedge clk);
+    first_snoop = snoop_since(line, first_socket, 0);
+    if (first_snoop == null)
+      report_error($sformatf("line %h: the first back-invalidate did not leave on the returned credits", line));
+    else begin
+      wait_cycles(first_snoop.cycle + ANSWER - burst_lead - cycle);
+      for (int k = 0; k < burst.size(); k += 4)
+        void'(requester.add(address_of(burst[k]), 256, 1));
+    end
     drain(3000);
     peers.socket_latency.delete();
+    peers.exact_socket_latency = 0;
+    foreach (burst[k])
+      peers.line_latency.delete(burst[k]);
 
     // The second back-invalidate leaves after the first is answered, and the
     // parked write reaches memory ahead of the second eviction's writeback
     first_snoop = snoop_since(line, first_socket, 0);
     second_snoop = snoop_since(line, owner, 0);
-    if (first_snoop == null || second_snoop == null || !first_snoop.eviction || !second_snoop.eviction)
+    if (first_snoop == null || second_snoop == null)
+      report_error($sformatf("line %h: both back-invalidates were not seen", line));
+    else if (!first_snoop.eviction || !second_snoop.eviction)
       report_error($sformatf("line %h: both back-invalidates were not seen", line));
     else if (second_snoop.cycle <= first_snoop.last_response_cycle)
       report_error($sformatf("line %h: the second back-invalidate left at cycle %0d, before the first was answered at %0d",
@@ -1693,7 +1721,19 @@ module bowerbird_tb;
     west_credits = peers.credit_total;
     peers.credit_total = 0;
     start_up();
-    evict_behind_parked_write(west_credits);
+    evict_behind_parked_write(west_credits, 0, 9);
+
+    // The same in every slice, each time after a core reset that takes the
+    // west credits back. The burst's hits reach the slice three in every six
+    // cycles, so each slice takes it twice, three cycles apart.
+    for (int round = 1; round < 2 * SLICES; round++) begin
+      core_reset_assert();
+      wait_cycles(10);
+      peers.credit_total = 0;
+      core_reset_release();
+      wait_ports_open();
+      evict_behind_parked_write(west_credits, round / 2, (round % 2 == 0) ? 9 : 12);
+    end
 
     for (int slice = 0; slice < SLICES; slice++) begin
 
@@ -2019,9 +2059,14 @@ module bowerbird_tb;
   // line. A write of the line then hits the new entry behind the eviction.
   // The new owner answers dirty at once and the old holder clean late, so
   // four dirty lines would fill the merge buffer ahead of the answers that
-  // the evictions need.
-  task automatic eviction_behind_dirty_answers(int west_credits);
+  // the evictions need. Hits of other lines ahead of those writes hold the
+  // lowest fragment-queue entries of every slice, so each write's snoop is
+  // held at the entry numbered held_entries.
+  task automatic eviction_behind_dirty_answers(int west_credits, int held_entries);
     localparam int SET = 44;
+    logic [39:0] held_base;
+    line_t held [$];
+    int evictions_before;
     line_t victims [SLICES];
     line_t newcomers [SLICES];
     update_intent owners [SLICES];
@@ -2045,9 +2090,20 @@ module bowerbird_tb;
     other = line_of(0, SET + 1, 24'h0d0100);
     intent = tracker.add(other, 1, UPDATE_OWNED_FILL);
     wait_taken(intent, 1000, "owned fills of the full sets");
+
+    // Shared lines for the hits that hold the low entries, in two 4 KB blocks
+    held_base = {24'h0d2000, 16'h0000};
+    for (int slice = 0; slice < SLICES; slice++)
+      for (int n = 0; n < held_entries; n++) begin
+        held.push_back(held_base[39:6] + 34'(16 * (n / 4) + 4 * slice + n % 4));
+        intent = tracker.add(held[$], 1 + n % 4, UPDATE_SHARED_FILL);
+      end
+    if (held.size() > 0)
+      wait_taken(intent, 1000, "fills of the lines that hold the low entries");
     wait_cycles(40);
 
     // A write of the other line takes the only west credit, which the link keeps
+    evictions_before = board.eviction_snoops;
     granted_before = peers.credits_granted;
     snoops_before = board.invalidate_snoops;
     void'(requester.add(address_of(other), 64, 1));
@@ -2065,7 +2121,7 @@ module bowerbird_tb;
     end
     wait_taken(intent, 400, "owned fill that evicts the line in way 0");
     wait_cycles(40);
-    if (board.eviction_snoops != 0)
+    if (board.eviction_snoops != evictions_before)
       report_error("a back-invalidate left without a west credit");
     foreach (newcomers[slice])
       intent = tracker.add(newcomers[slice], 6, UPDATE_CLEAN_DROP);
@@ -2084,8 +2140,14 @@ module bowerbird_tb;
       if (!peers.owns_dirty(victims[slice], 5))
         report_error($sformatf("socket 5 did not modify line %h after its owned fill", victims[slice]));
 
-    // A 16-byte write of each evicted line, then the credits again, with the
-    // old holder answering late
+    // Writes of the held lines, which miss elsewhere, then a 16-byte write of
+    // each evicted line, then the credits again, with the old holder
+    // answering late
+    if (held_entries > 0) begin
+      void'(requester.add(held_base, 4096, 1));
+      void'(requester.add(held_base + 40'd4096, 4096, 1));
+      wait_beats(requester.beats_planned, 600);
+    end
     foreach (victims[slice])
       writes[slice] = requester.add(address_of(victims[slice], 16), 16, 1);
     wait_beats(requester.beats_planned, 200);
@@ -2097,6 +2159,8 @@ module bowerbird_tb;
     peers.withhold_credits = 0;
     drain(5000);
     peers.socket_latency.delete();
+    foreach (held[k])
+      expect_writes(held[k], 1, "write of a line that holds a low entry");
 
     // Each write follows its line's eviction and merges the dirty line
     foreach (victims[slice]) begin
@@ -2218,7 +2282,18 @@ module bowerbird_tb;
     west_credits = peers.credit_total;
     peers.credit_total = 1;
     start_up();
-    eviction_behind_dirty_answers(west_credits);
+    eviction_behind_dirty_answers(west_credits, 0);
+
+    // The same with the snoops held at every higher entry, each after a core
+    // reset that takes the west credits back
+    for (int entry = 1; entry < FRAGMENT_QUEUE_DEPTH; entry++) begin
+      core_reset_assert();
+      wait_cycles(10);
+      peers.credit_total = 1;
+      core_reset_release();
+      wait_ports_open();
+      eviction_behind_dirty_answers(west_credits, entry);
+    end
 
     // Sixteen west credits, all returned the cycle after use
     peers.credits_to_grant = 16 - peers.credit_total;
