@@ -75,7 +75,7 @@ own check has measured stand in `signoff/pending`.
 | No-snoop latency | at most 7 cycles | 6 cycles at every slice | `make latency` at 3d86e2d | met |
 | BIST over all 41 macros | at most 4,000 cycles | 2,565 cycles, all pass | bench bist at fc2f711 | met |
 | Setup at SS, 5% OCV, 30 ps uncertainty, slice | 0 ps | slice-route-15 +11.7 ps | sign-off run | slice signed off |
-| Setup at SS, top | 0 ps | top-eco-8 +8.3 ps (before the six credits); on slice-route-13's views -27.7 ps at the global route (top-grt-16) | sign-off of top-eco-8; flow report of top-grt-16 | open |
+| Setup at SS, top | 0 ps | top-eco-8 +8.3 ps (before the six credits); on the current RTL +14.5 ps at the global route (top-route-10), -101.2 ps on slice-route-14's views (top-grt-17) | sign-off of top-eco-8; flow reports of top-route-10 and top-grt-17 | open |
 | Hold at SS and FF | 0 ps | slice-route-15 +16.3 ps; top-eco-8 +2.4 ps at SS, +3.5 ps at FF | sign-off runs | slice signed off; top open |
 | Threshold voltage | SLVT at most 25% of cells | 0% (LVT only) | `make slvt-share` on slice-route-6 and top-route-2 | met on those runs |
 | Macro margin in `func` | at least 60 ps | slice 164.4 ps, top 107.6 ps | `make macro-margin` on slice-route-6 and top-route-2 | met on those runs |
@@ -90,7 +90,7 @@ own check has measured stand in `signoff/pending`.
 | Mutants caught | 26 of 30, 14 of 20 in control logic | slice 29 and 20 (slice-route-15), top 28 and 20 (bench of 464b14b) | sign-off `mutants` | met |
 | Coverage | 90% of lines and branches | slice 99.6% and 98.2% (slice-route-15), top 99.8% and 98.9% (bench of 464b14b) | sign-off `coverage` | met |
 | Slice size | 23,000 cells planned | 29,770 cells at synthesis | slice-route-15 sign-off run (size check passes against the locked 46,000) | over the plan |
-| Top size | 18,000 cells planned | 38,727 cells at synthesis | top-grt-16 (locked limit 36,000, judged by sign-off's size check, which the top has not yet run on this RTL) | over the plan |
+| Top size | 18,000 cells planned | 38,551 cells at synthesis | top-route-10 (locked limit 36,000, judged by sign-off's size check, which the top has not yet run on this RTL) | over the plan |
 
 Figures of the SRAM macros' power rest on typical-only models and the
 specification's estimates, so every power and IR figure is an estimate.
