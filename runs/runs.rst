@@ -817,6 +817,28 @@ core.
      - not run
      - 81,102
      - :doc:`closure`
+   * - slice-route-15
+     - ``snoop_slice``
+     - 5d74408
+     - the slice with held snoops and fragment chains, from synthesis to its views (3 threads); whole sign-off run with ``--record``, SIGNOFF PASS (28 passed), utilization 55.01%, BIST drop 1.035% and 1.171%
+     - +11.7 (sign-off)
+     - 0
+     - +16.3 (sign-off)
+     - 0
+     - 0 (sign-off)
+     - 13,998
+     - :doc:`closure`
+   * - top-route-10
+     - ``bowerbird``
+     - 8f8b99a
+     - the top from synthesis on slice-route-15's views (12 threads); placement -1.6 ps, tree -1.8 ps; detailed route, ECO stage and final stage started
+     - +14.5 (global route)
+     - 0
+     - +10.0
+     - 0 (26.08%)
+     - not run
+     - 81,102
+     - :doc:`closure`
    * - top-cts-gates-1
      - ``bowerbird``
      - ec59af7 (branch ``clock-gate-split``)
