@@ -2,10 +2,14 @@ include = "signoff/bowerbird.limits.toml"
 design = "design.json"
 patience = 3
 
+# A top built in another folder is signed off with -D top_build=FOLDER.
+[vars]
+top_build = "build/bowerbird"
+
 [files]
-synth = "build/bowerbird/results/1_2_yosys.v"
-odb = "build/bowerbird/results/6_final.odb"
-gds = "build/bowerbird/results/6_final.gds"
+synth = "$top_build/results/1_2_yosys.v"
+odb = "$top_build/results/6_final.odb"
+gds = "$top_build/results/6_final.gds"
 
 [routing]
 top_supply_layer = "M9"
