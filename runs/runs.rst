@@ -831,7 +831,7 @@ core.
    * - top-route-10
      - ``bowerbird``
      - 8f8b99a
-     - the top from synthesis on slice-route-15's views (12 threads); placement -1.6 ps, tree -1.8 ps; detailed route, ECO stage and final stage started
+     - the top from synthesis on slice-route-15's views (12 threads); placement -1.6 ps, tree -1.8 ps; route 0 violations, then setup -11.5 ps, hold -9.2 ps, 22 slews at the ECO stage's extraction; ECO route cut off; trial sign-off of the route passes routing and LVS, VSS drop 2.05%
      - +14.5 (global route)
      - 0
      - +10.0

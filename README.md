@@ -12,13 +12,13 @@ writes the lines to the channel's memory controller. It runs on the channel's
 register files), egress, completions, the APB registers, memory BIST and the
 pass-through of the I/O stack's inbound channel.
 
-![Routed top, top-eco-8](runs/bowerbird_eco_8.png)
+![Routed top, top-route-10](runs/bowerbird_route_10.png)
 
-The picture is the last routed top (run top-eco-8, commit b2e7e5b): the four
-slices stand in the corners, the east pair mirrored so that every slice's
-pins face the 90 um spine, and the nine write-buffer register files stand in
-two columns at mid-height of the spine. It was built on the RTL before the
-six fragment credits.
+The picture is the last routed top (run top-route-10, commit 8f8b99a, as
+the detailed router left it, before its ECO stage): the four slices stand in
+the corners, the east pair mirrored so that every slice's pins face the 90 um
+spine, and the nine write-buffer register files stand in two columns at
+mid-height of the spine.
 
 ## Status
 
@@ -52,8 +52,15 @@ of `make signoff` from a clean checkout has been recorded.
 - The top on the current RTL and slice-route-15's views (top-route-10, 12
   threads) placed at -1.6 ps, ended its tree stage at -1.8 ps (hold -1.2 ps)
   and its global route at setup +14.5 ps and hold +10.0 ps with no overflow
-  (26.08% of the resources, 920,484 um of wire). Its detailed route, ECO
-  stage and sign-off have no result recorded yet.
+  (26.08% of the resources, 920,484 um of wire). The detailed route ended at
+  0 violations, with setup -11.5 ps, hold -9.2 ps and 22 slews at the ECO
+  stage's extraction. The ECO stage's repair and second route were cut off,
+  so the top has no signed-off layout on this RTL. Sign-off of the route as
+  the router left it (a trial final stage) passes routing and LVS, which
+  shows the router's patches kept, and fails slack, slew and the VSS drop
+  (2.05%). The drop is taken at one node at each slice's centre, which we
+  read as a limit of sign-off's analysis (`signoff/pending`, a 'tool:' row);
+  no own check stands in for it yet.
 - The last routed and signed-off top, top-eco-8 (on slice-route-10's views,
   before the six credits), passed setup, hold and the clocks and failed
   routing, DRC and LVS at the router patches that its ECO stage dropped, the
@@ -97,9 +104,11 @@ specification's estimates, so every power and IR figure is an estimate.
 
 ### Open
 
-- the top's detailed route, ECO stage and sign-off on the current RTL
-  (top-route-10), and the replacement of top-eco-8's pending rows by its
-  figures;
+- the top's ECO stage, final stage and whole sign-off on the current RTL
+  (top-route-10's route needs its repair: setup -11.5 ps, hold -9.2 ps, 22
+  slews), and DRC of a routed top since the ECO stage's mend;
+- an own check of the top's supply drop with each slice's current spread
+  over its supply pins, to stand in for sign-off's one-node model;
 - the top's placement, which swings with small changes of its input. On
   slice-route-14's views (slice-route-13's RTL) its global route ended at
   -101.2 ps on the south port's command register, behind egress's lookup of
