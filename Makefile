@@ -77,7 +77,7 @@ reset-xcheck-bad:
 SIGNOFF_THREADS ?= 8
 OWN_CHECKS := reset-xcheck reset-xcheck-bad latency latency-bad scan-shift scan-shift-bad scan-protocol-bad bist-ir bist-ir-bad bist-ir-top-bad \
 	slvt-share slvt-share-bad macro-margin macro-margin-bad flat-timing flat-timing-bad \
-	port-budgets port-budgets-bad slice-utilization slice-utilization-bad slice-lef-check \
+	top-ir top-ir-bad port-budgets port-budgets-bad slice-utilization slice-utilization-bad slice-lef-check \
 	ownership-map ownership-map-bad handoff handoff-bad pin-order pin-order-bad eco-patches eco-patches-bad
 signoff:
 	$(MAKE) slice-abstract

@@ -209,9 +209,9 @@ Power
 -----
 
 The block has one supply, ``VDD``, and one ground, ``VSS``. Its mesh on M8
-and M9 is fed from bumps on M9. Each rail's bumps are 50 um apart, with the
-other rail's between them, about 30 a rail over the die of about 330 x 250
-um. The block's pins are the M9 straps under each pad, and the chip places
+and M9 is fed from bumps on M9. Each rail's bumps are 50 um apart both ways,
+and the two rails alternate up each column 25 um apart, which gives 35 bumps
+a rail over the die of about 330 x 250 um. The block's pins are the M9 straps under each pad, and the chip places
 its bumps over them. The block keeps its static drop within 3% of the supply
 from those feed points, including the BIST case with all 41 macros active.
 The drop in the package and the bumps is outside that budget. The macro

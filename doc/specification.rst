@@ -1397,20 +1397,29 @@ over the 41 macros, about 75 mA at 0.70 V. In functional traffic a slice's
 macros are active only for lookups and entry writes.
 
 Sign-off's IR check draws the functional workload's power, with the figures
-above added to every macro. The BIST case is measured by the BIST IR script
+above added to every macro. It takes a slice's current at the centre of each
+of the slice's supply pins, so the current crowds onto the top's straps over
+the slice's middle and none reaches the slice's ends, where its macros sit.
+The top IR script (``make top-ir``) therefore solves the top again at
+sign-off's power, with each slice drawing nothing itself and its current
+entering at the top's vias onto its pins, each via taking what the slice's
+own sign-off solution passes down through the slice's vias nearest it on the
+same pin. It holds the top grid to 2.0%. The BIST case is measured by the BIST IR script
 on each level's final database. Every macro draws its Liberty power at one
 access per cycle at 1 GHz (2.85 mW for a ``fakeram7_256x34``, nearly all of
 it on the clock pin) plus its figure above, as sign-off adds it, and the
 logic runs at the tool's default activity, which is above its activity in
 BIST. The slice is fed over its M6 supply pins. The top is fed at its bump
 feed points on M9, the points that sign-off's IR check takes, and each slice
-in it draws the BIST power that the slice's own run measured. A feed point
+in it draws the BIST power that the slice's own run measured, entering at the
+top's vias onto its pins as the slice's own BIST solution spreads it. A feed point
 that lies on no M9 strap of its own rail fails the check. The top has no
 BIST figure until a routed top exists.
 
-The bumps sit on M9, each rail's bumps 50 um apart, with the other rail's
-offset between them, which gives about 30 a rail over the die. The IR runs
-take them as feed points on the M9 straps under each pad. The top's mesh on
+The bumps sit on M9, each rail's bumps 50 um apart both ways, with the two
+rails alternating up each column 25 um apart, so that each rail has 35 bumps
+and the array is centred on the die. The IR runs take them as feed points on
+the M9 straps under each pad. The top's mesh on
 M8 and M9 drops to straps on M7 and below, and reaches the slices at their
 M6 pins and the write-buffer macros at their own pins.
 

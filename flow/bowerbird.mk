@@ -89,6 +89,14 @@ top-picture:
 	$(TOP_ORFS) run RUN_SCRIPT=$(abspath flow/bowerbird/picture.tcl) RUN_LOG_NAME_STEM=picture \
 		TOP_PICTURE_SOURCE=$(TOP_PICTURE_SOURCE) TOP_PICTURE=$(abspath $(TOP_WORK))/bowerbird_$(TOP_PICTURE_SOURCE)
 
+# BUMPS
+# The bump feed points of the top's grid, for sign-off's [power] sources.
+TOP_BUMPS_SOURCE ?= 6_final
+.PHONY: top-bumps
+top-bumps:
+	$(TOP_ORFS) run RUN_SCRIPT=$(abspath flow/bowerbird/bumps.tcl) RUN_LOG_NAME_STEM=bumps TOP_BUMPS_SOURCE=$(TOP_BUMPS_SOURCE)
+	@echo "Bump feed points in $(TOP_WORK)/reports/power_sources.toml"
+
 # TRIALS
 # A trial script on the top's results, outside the stages; point TOP_WORK at a copy of the build.
 TRIAL_SCRIPT ?= flow/bowerbird/trial_global_route.tcl

@@ -227,3 +227,26 @@ eco-patches-bad:
 	if [ $$status -eq 0 ]; then echo "eco patch check passed a database written after its extraction"; exit 1; fi; \
 	grep -q 'does not hold the router.s patches' $$log || { echo "the check failed for another reason"; exit 1; }; \
 	echo "eco patch check rejected the database written after its extraction"
+
+# TOP IR
+# The top's static drop in its sign-off run's power, with each slice's current entering the top at
+# the top's vias onto its pins as the slice's own sign-off solution spreads it. It reads both
+# sign-off runs.
+TOP_IR_SIGNOFF ?= build/signoff/bowerbird
+TOP_IR_BLOCK_SIGNOFF ?= build/signoff/snoop_slice
+TOP_IR = FLOW_HOME=$(CHECKS_FLOW_HOME) bash scripts/top_ir/run.sh
+.PHONY: top-ir top-ir-bad
+top-ir:
+	$(TOP_IR) $(CHECKS_TOP_DATABASE) $(CHECKS_WORK)/top_ir/good $(TOP_IR_SIGNOFF) $(TOP_IR_BLOCK_SIGNOFF)
+
+# The check must refuse the slices' currents moved 2.7 um north, half the pitch of the slice's pins,
+# where they lie between its pins.
+top-ir-bad:
+	@mkdir -p $(CHECKS_WORK)/top_ir; log=$(CHECKS_WORK)/top_ir/bad.log; \
+	IR_BLOCK_SHIFT=2.7 $(TOP_IR) $(CHECKS_TOP_DATABASE) $(CHECKS_WORK)/top_ir/bad $(TOP_IR_SIGNOFF) $(TOP_IR_BLOCK_SIGNOFF) \
+		> $$log 2>&1; status=$$?; cat $$log; \
+	if [ $$status -eq 0 ]; then echo "top IR check passed slice currents off the slice's pins"; exit 1; fi; \
+	grep -q '^Block vias taken at their own places (shift 2.7 um in y)' $$log || { echo "the shift was not applied"; exit 1; }; \
+	[ $$(grep -cE '^FAIL u_slice_[a-z]+: [0-9]+ of the block.s V[DS][DS] vias lie under no pin' $$log) -eq 8 ] \
+		|| { echo "the check failed for another reason"; exit 1; }; \
+	echo "top IR check refused slice currents off the slice's pins"

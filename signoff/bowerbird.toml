@@ -40,21 +40,23 @@ lef = "build/snoop_slice/snoop_slice.lef"
 gds = "build/snoop_slice/results/6_final.gds"
 lib = { slow = "build/snoop_slice/snoop_slice_slow.lib", typical = "build/snoop_slice/snoop_slice_typical.lib", fast = "build/snoop_slice/snoop_slice_fast.lib" }
 
-# Bump feed points: each rail's bumps 50 um apart on M9, the other rail's offset by half a pitch each
-# way, taken at every strap of the rail under the 16 um pad. The flow writes them at the power grid step.
+# Bump feed points, written by make top-bumps (flow/bowerbird/bumps.tcl): each rail's bumps 50 um
+# apart on M9, the rails alternating up each column 25 um apart, taken at every strap of the rail
+# under the 16 um pad.
 [power]
 sources.VDD = [
-  ["M9", 21.980, 25.000], ["M9", 27.380, 25.000], ["M9", 32.780, 25.000], ["M9", 70.580, 25.000], ["M9", 75.980, 25.000], ["M9", 81.380, 25.000], ["M9", 119.180, 25.000], ["M9", 124.580, 25.000], ["M9", 129.980, 25.000], ["M9", 167.780, 25.000], ["M9", 173.180, 25.000], ["M9", 178.580, 25.000], ["M9", 221.780, 25.000], ["M9", 227.180, 25.000], ["M9", 232.580, 25.000], ["M9", 270.380, 25.000], ["M9", 275.780, 25.000], ["M9", 281.180, 25.000],
-  ["M9", 21.980, 75.000], ["M9", 27.380, 75.000], ["M9", 32.780, 75.000], ["M9", 70.580, 75.000], ["M9", 75.980, 75.000], ["M9", 81.380, 75.000], ["M9", 119.180, 75.000], ["M9", 124.580, 75.000], ["M9", 129.980, 75.000], ["M9", 167.780, 75.000], ["M9", 173.180, 75.000], ["M9", 178.580, 75.000], ["M9", 221.780, 75.000], ["M9", 227.180, 75.000], ["M9", 232.580, 75.000], ["M9", 270.380, 75.000], ["M9", 275.780, 75.000], ["M9", 281.180, 75.000],
-  ["M9", 21.980, 125.000], ["M9", 27.380, 125.000], ["M9", 32.780, 125.000], ["M9", 70.580, 125.000], ["M9", 75.980, 125.000], ["M9", 81.380, 125.000], ["M9", 119.180, 125.000], ["M9", 124.580, 125.000], ["M9", 129.980, 125.000], ["M9", 167.780, 125.000], ["M9", 173.180, 125.000], ["M9", 178.580, 125.000], ["M9", 221.780, 125.000], ["M9", 227.180, 125.000], ["M9", 232.580, 125.000], ["M9", 270.380, 125.000], ["M9", 275.780, 125.000], ["M9", 281.180, 125.000],
-  ["M9", 21.980, 175.000], ["M9", 27.380, 175.000], ["M9", 32.780, 175.000], ["M9", 70.580, 175.000], ["M9", 75.980, 175.000], ["M9", 81.380, 175.000], ["M9", 119.180, 175.000], ["M9", 124.580, 175.000], ["M9", 129.980, 175.000], ["M9", 167.780, 175.000], ["M9", 173.180, 175.000], ["M9", 178.580, 175.000], ["M9", 221.780, 175.000], ["M9", 227.180, 175.000], ["M9", 232.580, 175.000], ["M9", 270.380, 175.000], ["M9", 275.780, 175.000], ["M9", 281.180, 175.000],
-  ["M9", 21.980, 225.000], ["M9", 27.380, 225.000], ["M9", 32.780, 225.000], ["M9", 70.580, 225.000], ["M9", 75.980, 225.000], ["M9", 81.380, 225.000], ["M9", 119.180, 225.000], ["M9", 124.580, 225.000], ["M9", 129.980, 225.000], ["M9", 167.780, 225.000], ["M9", 173.180, 225.000], ["M9", 178.580, 225.000], ["M9", 221.780, 225.000], ["M9", 227.180, 225.000], ["M9", 232.580, 225.000], ["M9", 270.380, 225.000], ["M9", 275.780, 225.000], ["M9", 281.180, 225.000],
+  ["M9", 21.980, 12.380], ["M9", 16.580, 12.380], ["M9", 11.180, 12.380], ["M9", 70.580, 12.380], ["M9", 65.180, 12.380], ["M9", 59.780, 12.380], ["M9", 119.180, 12.380], ["M9", 113.780, 12.380], ["M9", 108.380, 12.380], ["M9", 167.780, 12.380], ["M9", 162.380, 12.380], ["M9", 156.980, 12.380], ["M9", 221.780, 12.380], ["M9", 216.380, 12.380], ["M9", 210.980, 12.380], ["M9", 270.380, 12.380], ["M9", 264.980, 12.380], ["M9", 259.580, 12.380], ["M9", 318.980, 12.380], ["M9", 313.580, 12.380], ["M9", 308.180, 12.380],
+  ["M9", 21.980, 62.380], ["M9", 16.580, 62.380], ["M9", 11.180, 62.380], ["M9", 70.580, 62.380], ["M9", 65.180, 62.380], ["M9", 59.780, 62.380], ["M9", 119.180, 62.380], ["M9", 113.780, 62.380], ["M9", 108.380, 62.380], ["M9", 167.780, 62.380], ["M9", 162.380, 62.380], ["M9", 156.980, 62.380], ["M9", 221.780, 62.380], ["M9", 216.380, 62.380], ["M9", 210.980, 62.380], ["M9", 270.380, 62.380], ["M9", 264.980, 62.380], ["M9", 259.580, 62.380], ["M9", 318.980, 62.380], ["M9", 313.580, 62.380], ["M9", 308.180, 62.380],
+  ["M9", 21.980, 112.380], ["M9", 16.580, 112.380], ["M9", 11.180, 112.380], ["M9", 70.580, 112.380], ["M9", 65.180, 112.380], ["M9", 59.780, 112.380], ["M9", 119.180, 112.380], ["M9", 113.780, 112.380], ["M9", 108.380, 112.380], ["M9", 167.780, 112.380], ["M9", 162.380, 112.380], ["M9", 156.980, 112.380], ["M9", 221.780, 112.380], ["M9", 216.380, 112.380], ["M9", 210.980, 112.380], ["M9", 270.380, 112.380], ["M9", 264.980, 112.380], ["M9", 259.580, 112.380], ["M9", 318.980, 112.380], ["M9", 313.580, 112.380], ["M9", 308.180, 112.380],
+  ["M9", 21.980, 162.380], ["M9", 16.580, 162.380], ["M9", 11.180, 162.380], ["M9", 70.580, 162.380], ["M9", 65.180, 162.380], ["M9", 59.780, 162.380], ["M9", 119.180, 162.380], ["M9", 113.780, 162.380], ["M9", 108.380, 162.380], ["M9", 167.780, 162.380], ["M9", 162.380, 162.380], ["M9", 156.980, 162.380], ["M9", 221.780, 162.380], ["M9", 216.380, 162.380], ["M9", 210.980, 162.380], ["M9", 270.380, 162.380], ["M9", 264.980, 162.380], ["M9", 259.580, 162.380], ["M9", 318.980, 162.380], ["M9", 313.580, 162.380], ["M9", 308.180, 162.380],
+  ["M9", 21.980, 212.380], ["M9", 16.580, 212.380], ["M9", 11.180, 212.380], ["M9", 70.580, 212.380], ["M9", 65.180, 212.380], ["M9", 59.780, 212.380], ["M9", 119.180, 212.380], ["M9", 113.780, 212.380], ["M9", 108.380, 212.380], ["M9", 167.780, 212.380], ["M9", 162.380, 212.380], ["M9", 156.980, 212.380], ["M9", 221.780, 212.380], ["M9", 216.380, 212.380], ["M9", 210.980, 212.380], ["M9", 270.380, 212.380], ["M9", 264.980, 212.380], ["M9", 259.580, 212.380], ["M9", 318.980, 212.380], ["M9", 313.580, 212.380], ["M9", 308.180, 212.380],
 ]
 sources.VSS = [
-  ["M9", 46.280, 50.000], ["M9", 51.680, 50.000], ["M9", 57.080, 50.000], ["M9", 94.880, 50.000], ["M9", 100.280, 50.000], ["M9", 105.680, 50.000], ["M9", 143.480, 50.000], ["M9", 148.880, 50.000], ["M9", 154.280, 50.000], ["M9", 192.080, 50.000], ["M9", 197.480, 50.000], ["M9", 202.880, 50.000], ["M9", 246.080, 50.000], ["M9", 251.480, 50.000], ["M9", 256.880, 50.000], ["M9", 294.680, 50.000], ["M9", 300.080, 50.000], ["M9", 305.480, 50.000],
-  ["M9", 46.280, 100.000], ["M9", 51.680, 100.000], ["M9", 57.080, 100.000], ["M9", 94.880, 100.000], ["M9", 100.280, 100.000], ["M9", 105.680, 100.000], ["M9", 143.480, 100.000], ["M9", 148.880, 100.000], ["M9", 154.280, 100.000], ["M9", 192.080, 100.000], ["M9", 197.480, 100.000], ["M9", 202.880, 100.000], ["M9", 246.080, 100.000], ["M9", 251.480, 100.000], ["M9", 256.880, 100.000], ["M9", 294.680, 100.000], ["M9", 300.080, 100.000], ["M9", 305.480, 100.000],
-  ["M9", 46.280, 150.000], ["M9", 51.680, 150.000], ["M9", 57.080, 150.000], ["M9", 94.880, 150.000], ["M9", 100.280, 150.000], ["M9", 105.680, 150.000], ["M9", 143.480, 150.000], ["M9", 148.880, 150.000], ["M9", 154.280, 150.000], ["M9", 192.080, 150.000], ["M9", 197.480, 150.000], ["M9", 202.880, 150.000], ["M9", 246.080, 150.000], ["M9", 251.480, 150.000], ["M9", 256.880, 150.000], ["M9", 294.680, 150.000], ["M9", 300.080, 150.000], ["M9", 305.480, 150.000],
-  ["M9", 46.280, 200.000], ["M9", 51.680, 200.000], ["M9", 57.080, 200.000], ["M9", 94.880, 200.000], ["M9", 100.280, 200.000], ["M9", 105.680, 200.000], ["M9", 143.480, 200.000], ["M9", 148.880, 200.000], ["M9", 154.280, 200.000], ["M9", 192.080, 200.000], ["M9", 197.480, 200.000], ["M9", 202.880, 200.000], ["M9", 246.080, 200.000], ["M9", 251.480, 200.000], ["M9", 256.880, 200.000], ["M9", 294.680, 200.000], ["M9", 300.080, 200.000], ["M9", 305.480, 200.000],
+  ["M9", 19.280, 37.380], ["M9", 13.880, 37.380], ["M9", 8.480, 37.380], ["M9", 67.880, 37.380], ["M9", 62.480, 37.380], ["M9", 57.080, 37.380], ["M9", 121.880, 37.380], ["M9", 116.480, 37.380], ["M9", 111.080, 37.380], ["M9", 170.480, 37.380], ["M9", 165.080, 37.380], ["M9", 159.680, 37.380], ["M9", 219.080, 37.380], ["M9", 213.680, 37.380], ["M9", 208.280, 37.380], ["M9", 267.680, 37.380], ["M9", 262.280, 37.380], ["M9", 256.880, 37.380], ["M9", 321.680, 37.380], ["M9", 316.280, 37.380], ["M9", 310.880, 37.380],
+  ["M9", 19.280, 87.380], ["M9", 13.880, 87.380], ["M9", 8.480, 87.380], ["M9", 67.880, 87.380], ["M9", 62.480, 87.380], ["M9", 57.080, 87.380], ["M9", 121.880, 87.380], ["M9", 116.480, 87.380], ["M9", 111.080, 87.380], ["M9", 170.480, 87.380], ["M9", 165.080, 87.380], ["M9", 159.680, 87.380], ["M9", 219.080, 87.380], ["M9", 213.680, 87.380], ["M9", 208.280, 87.380], ["M9", 267.680, 87.380], ["M9", 262.280, 87.380], ["M9", 256.880, 87.380], ["M9", 321.680, 87.380], ["M9", 316.280, 87.380], ["M9", 310.880, 87.380],
+  ["M9", 19.280, 137.380], ["M9", 13.880, 137.380], ["M9", 8.480, 137.380], ["M9", 67.880, 137.380], ["M9", 62.480, 137.380], ["M9", 57.080, 137.380], ["M9", 121.880, 137.380], ["M9", 116.480, 137.380], ["M9", 111.080, 137.380], ["M9", 170.480, 137.380], ["M9", 165.080, 137.380], ["M9", 159.680, 137.380], ["M9", 219.080, 137.380], ["M9", 213.680, 137.380], ["M9", 208.280, 137.380], ["M9", 267.680, 137.380], ["M9", 262.280, 137.380], ["M9", 256.880, 137.380], ["M9", 321.680, 137.380], ["M9", 316.280, 137.380], ["M9", 310.880, 137.380],
+  ["M9", 19.280, 187.380], ["M9", 13.880, 187.380], ["M9", 8.480, 187.380], ["M9", 67.880, 187.380], ["M9", 62.480, 187.380], ["M9", 57.080, 187.380], ["M9", 121.880, 187.380], ["M9", 116.480, 187.380], ["M9", 111.080, 187.380], ["M9", 170.480, 187.380], ["M9", 165.080, 187.380], ["M9", 159.680, 187.380], ["M9", 219.080, 187.380], ["M9", 213.680, 187.380], ["M9", 208.280, 187.380], ["M9", 267.680, 187.380], ["M9", 262.280, 187.380], ["M9", 256.880, 187.380], ["M9", 321.680, 187.380], ["M9", 316.280, 187.380], ["M9", 310.880, 187.380],
+  ["M9", 19.280, 237.380], ["M9", 13.880, 237.380], ["M9", 8.480, 237.380], ["M9", 67.880, 237.380], ["M9", 62.480, 237.380], ["M9", 57.080, 237.380], ["M9", 121.880, 237.380], ["M9", 116.480, 237.380], ["M9", 111.080, 237.380], ["M9", 170.480, 237.380], ["M9", 165.080, 237.380], ["M9", 159.680, 237.380], ["M9", 219.080, 237.380], ["M9", 213.680, 237.380], ["M9", 208.280, 237.380], ["M9", 267.680, 237.380], ["M9", 262.280, 237.380], ["M9", 256.880, 237.380], ["M9", 321.680, 237.380], ["M9", 316.280, 237.380], ["M9", 310.880, 237.380],
 ]
 # APB and scan budgets: 40% of the 10 ns period outside.
 

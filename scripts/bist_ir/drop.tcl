@@ -4,6 +4,7 @@ set work $::env(IR_WORK)
 set supply 0.7
 set limit $::env(IR_LIMIT)
 set failures 0
+set label [expr {[info exists ::env(IR_LABEL)] ? $::env(IR_LABEL) : "BIST IR"}]
 
 proc fail {message} {
   puts "FAIL $message"
@@ -23,6 +24,14 @@ while {[gets $file line] >= 0} {
 }
 close $file
 if {!$count} { fail "no instance power in $work/instances.txt" }
+
+# LAYER RESISTANCE
+# The kit's technology gives M8 and M9 no resistance, which stops the solver. Both are taken at
+# M7's sheet resistance, above the extraction rules' figures for them.
+set tech [ord::get_db_tech]
+set m7_ohms [[$tech findLayer M7] getResistance]
+if {$m7_ohms <= 0} { fail "M7 has no resistance in the database" }
+foreach layer_name {M8 M9} { [$tech findLayer $layer_name] setResistance $m7_ohms }
 
 # SUPPLY POINTS
 set points [dict create]
@@ -121,7 +130,8 @@ if {$failures} { exit 1 }
 set_pdnsim_net_voltage -net VDD -voltage $supply
 set_pdnsim_net_voltage -net VSS -voltage 0
 foreach net_name {VDD VSS} ideal [list $supply 0] {
-  analyze_power_grid -net $net_name -voltage_file $work/$net_name.voltage.csv {*}[dict get $feeds $net_name]
+  analyze_power_grid -net $net_name -voltage_file $work/$net_name.voltage.csv -enable_em -em_outfile $work/$net_name.current.csv \
+    {*}[dict get $feeds $net_name]
   set file [open $work/$net_name.voltage.csv]
   gets $file
   set worst -1
@@ -149,7 +159,7 @@ foreach net_name {VDD VSS} ideal [list $supply 0] {
 }
 
 if {$failures} {
-  puts "BIST IR FAIL: [$block getName]"
+  puts "$label FAIL: [$block getName]"
   exit 1
 }
-puts "BIST IR PASS: [$block getName]"
+puts "$label PASS: [$block getName]"

@@ -10,6 +10,7 @@ database=$2
 work=$3
 block_work=${4:-}
 here=$(cd "$(dirname "$0")" && pwd)
+source "$here/drop.sh"
 root=$(cd "$here/../.." && pwd)
 flow_home=${FLOW_HOME:-/opt/orfs/flow}
 libraries=$flow_home/platforms/asap7/lib/NLDM
@@ -62,37 +63,7 @@ done
 # and sources.VSS) is fed there and not over its pins. Every line of such a list must be read whole.
 # The bad case moves every point by IR_SOURCE_SHIFT um in x.
 source_shift=${IR_SOURCE_SHIFT:-0}
-awk -v shift="$source_shift" '
-  /^[ \t]*(#|$)/ { next }
-  net == "" && /^[ \t]*(\[power\.sources\]|power\.sources|sources)/ {
-    if (!match($0, /^[ \t]*sources\.[A-Za-z0-9_]+[ \t]*=[ \t]*\[/)) {
-      print "UNREAD", NR, $0
-      next
-    }
-    net = $0
-    sub(/^[ \t]*sources\./, "", net)
-    sub(/[ \t]*=.*/, "", net)
-    rest = substr($0, RLENGTH + 1)
-    first = 1
-  }
-  net != "" {
-    if (!first) rest = $0
-    first = 0
-    while (match(rest, /^[ \t,]*\["[A-Za-z0-9]+", *-?[0-9]+(\.[0-9]+)?, *-?[0-9]+(\.[0-9]+)?\]/)) {
-      point = substr(rest, RSTART, RLENGTH)
-      gsub(/[][",]/, " ", point)
-      split(point, field, " ")
-      printf "%s %s %.3f %s\n", net, field[1], field[2] + shift, field[3]
-      rest = substr(rest, RLENGTH + 1)
-    }
-    if (rest ~ /^[ \t,]*\][ \t]*(#.*)?$/) {
-      net = ""
-    } else if (rest !~ /^[ \t,]*(#.*)?$/) {
-      print "UNREAD", NR, $0
-      net = ""
-    }
-  }
-' "$settings" > "$work/sources.txt"
+awk -v shift="$source_shift" -f "$here/sources.awk" "$settings" > "$work/sources.txt"
 unread=$(grep -m 1 '^UNREAD' "$work/sources.txt")
 [ -z "$unread" ] || fail "cannot read line $(echo "$unread" | cut -d' ' -f2) of $settings"
 if [ -s "$work/sources.txt" ]; then
@@ -118,22 +89,15 @@ status=$?
 grep -E '^(FAIL|[0-9]+ macros|[0-9]+ blocks|Level power)' "$work/power.log"
 [ $status -eq 0 ] || fail "the power session ended with status $status (see $work/power.log)"
 
-# DROP
-IR_DATABASE=$work/design.odb IR_WORK=$work IR_LIMIT=$limit IR_SOURCES=$work/sources.txt \
-  timeout 1800 openroad -exit -no_init -no_splash -threads 2 "$here/drop.tcl" > "$work/drop.log" 2>&1
-status=$?
-grep -E '^(FAIL|BIST IR|[A-Z]+ fed|VDD:|VSS:)|Total power|Reading location of sources' "$work/drop.log"
+# BLOCK CURRENT
+# A hardened block's current enters the top at the block's pins as its own run spread it.
+block_current=
+if [ -n "$block_work" ]; then
+  python3 "$here/pin_current.py" "$work/block_current.txt" VDD="$block_work/VDD.current.csv" VSS="$block_work/VSS.current.csv" \
+    || fail "no current at the block's pins"
+  block_current=$(sed -E 's/=.*//' "$block_work/power.txt")=$work/block_current.txt
+fi
 
-# DRAWN POWER
-# The solver drops the power of any instance that it finds no place for on the grid, without a
-# warning, so each rail must draw the level's power to 1%.
-level_power=$(sed -nE 's/^Level power ([0-9.]+) mW$/\1/p' "$work/power.log")
-drawn=$(sed -nE 's/^Total power *: *([0-9.eE+-]+) W$/\1/p' "$work/drop.log")
-for watts in $drawn; do
-  awk -v watts="$watts" -v level="$level_power" 'BEGIN { exit !(watts * 1e3 > 0.99 * level && watts * 1e3 < 1.01 * level) }' \
-    || fail "the solver drew $watts W on a rail, against the level's $level_power mW"
-done
-[ $status -eq 0 ] || fail "the drop session ended with status $status (see $work/drop.log)"
-[ $(echo $drawn | wc -w) -eq 2 ] || fail "the solver reported the power of $(echo $drawn | wc -w) rails, not 2 (see $work/drop.log)"
-grep -q '^BIST IR PASS' "$work/drop.log" || fail "no verdict (see $work/drop.log)"
+# DROP
+IR_LABEL="BIST IR" IR_BLOCK_CURRENT="$block_current" run_drop "$work" "$limit" || fail "see $work/drop.log"
 exit 0
