@@ -81,6 +81,8 @@ COUNTEREXAMPLES := \
   messages_controller_without_forwarding \
   messages_fragment_ignores_eviction \
   messages_starving_update_beside_write \
+  messages_snoop_ignores_line \
+  messages_dirty_back_answer_first \
   pipeline_noncoherent_passes_fill \
   pipeline_fills_admitted_without_room \
   pipeline_fill_margin_of_one \
@@ -124,6 +126,20 @@ messages_fragment_ignores_eviction_EXPECT := a holder has the newest data
 messages_starving_update_beside_write_MODEL := messages
 messages_starving_update_beside_write_EDIT := -e 's/STARVED_UPDATE_HOLDS_BEATS: true/STARVED_UPDATE_HOLDS_BEATS: false/'
 messages_starving_update_beside_write_EXPECT := a holder has the newest data
+
+# Without the wait of a snoop for the entries of its line ahead of it, a hit
+# behind an eviction takes the merge line with a dirty answer, and the
+# eviction's answer can never be taken.
+messages_snoop_ignores_line_MODEL := messages
+messages_snoop_ignores_line_EDIT := -e 's/SNOOP_WAITS_FOR_LINE: true/SNOOP_WAITS_FOR_LINE: false/'
+messages_snoop_ignores_line_EXPECT := deadlock
+
+# An eviction with a dirty target and a stale one holds the merge line with
+# its dirty answer while the stale target's answer waits. The design has this
+# deadlock, so the passing run keeps the dirty answer last.
+messages_dirty_back_answer_first_MODEL := messages
+messages_dirty_back_answer_first_EDIT := -e 's/DIRTY_BACK_ANSWER_LAST: true/DIRTY_BACK_ANSWER_LAST: false/'
+messages_dirty_back_answer_first_EXPECT := deadlock
 
 pipeline_noncoherent_passes_fill_MODEL := pipeline
 pipeline_noncoherent_passes_fill_EDIT := \

@@ -4,11 +4,12 @@ const
   SOCKET_COUNT: 2;
   WAY_COUNT: 1;                   -- two lines in two ways would never evict
   REQUEST_COUNT: 2;               -- one fragment per request
-  FRAGMENT_QUEUE_COUNT: 1;        -- writes go to one line, so one hit waits at a time
+  FRAGMENT_QUEUE_COUNT: 2;        -- both writes can be queued, the second behind the first
   EVICTION_COUNT: 2;              -- the written line can be evicted twice at once
   TRACKER_QUEUE_COUNT: 1;
   SLICE_QUEUE_COUNT: 2;
   POSTED_COUNT: 3;
+  MERGE_LINES: 1;                 -- dirty lines held until their write goes south
 
   -- RULES OF THE PLAN
   -- Each can be turned off to show the failure that it prevents.
@@ -20,6 +21,14 @@ const
   CONTROLLER_FORWARDS: true;      -- a read after a mem_wr transfer sees that write
   FRAGMENT_FOLLOWS_EVICTION: true;
   STARVED_UPDATE_HOLDS_BEATS: true;
+  SNOOP_WAITS_FOR_LINE: true;
+
+  -- ORDER OF ANSWERS
+  -- An eviction can have a dirty target and a stale one, when a sharer's
+  -- owned fill passed it. If the dirty answer comes first, the eviction holds
+  -- the merge line while its other answer waits for that line, which the
+  -- design does not prevent. The passing runs take the dirty answer last.
+  DIRTY_BACK_ANSWER_LAST: true;
 
 type
   Socket: scalarset(SOCKET_COUNT);
@@ -120,6 +129,9 @@ type
     targets: SocketSet;
     waiting: SocketSet;
     follows: EvictionSet;         -- evictions of its line still in the slice
+    chained: boolean;             -- an older fragment of its line is queued
+    predecessor: FragmentIndex;   -- the youngest such fragment
+    owed: boolean;                -- snoop held until nothing of the line is ahead
   end;
 
   EvictionStage: enum { EVICTION_FREE, EVICTION_SNOOPING, EVICTION_WRITEBACK };
@@ -129,6 +141,8 @@ type
     registered: boolean;          -- its snoop has passed the top
     line: Line;
     waiting: SocketSet;
+    follows: EvictionSet;         -- older evictions of its line
+    owed: boolean;                -- back-invalidate held until they have left
     dirty: boolean;
     data: Version;
   end;
@@ -489,7 +503,7 @@ begin
   return set;
 end;
 
--- The same-line wait: an older fragment of the line is in the fragment queue.
+-- An older fragment of the line is in the fragment queue.
 function LineBusyInSlice(l: Line): boolean;
 begin
   return exists i: FragmentIndex do
@@ -497,9 +511,49 @@ begin
          end;
 end;
 
--- An update waits only for older fragments of its line, which the live-line
--- table keeps out of the slice anyway, and never for eviction room, which the
--- update router has already found.
+-- A fragment behind an older fragment of its line follows it, unless the
+-- rule is off for its kind.
+function Chains(r: RequestIndex): boolean;
+begin
+  return LineBusyInSlice(requests[r].line) & (NONCOHERENT_WAITS_FOR_LINE | requests[r].coherent);
+end;
+
+function Followed(i: FragmentIndex): boolean;
+begin
+  for j: FragmentIndex do
+    if fragments[j].valid & fragments[j].chained then
+      if fragments[j].predecessor = i then
+        return true;
+      end;
+    end;
+  end;
+  return false;
+end;
+
+-- The youngest queued fragment of a line is the one that no other follows.
+function YoungestFragment(l: Line): FragmentIndex;
+var youngest: FragmentIndex;
+var found: boolean;
+begin
+  found := false;
+  for i: FragmentIndex do
+    if fragments[i].valid & !found then
+      if requests[fragments[i].request].line = l & !Followed(i) then
+        youngest := i;
+        found := true;
+      end;
+    end;
+  end;
+  if !found then
+    error "no youngest fragment of the line";
+  end;
+  return youngest;
+end;
+
+-- A fragment never waits here for its own line. An update waits only for
+-- older fragments of its line, which the live-line table keeps out of the
+-- slice anyway, and never for eviction room, which the update router has
+-- already found.
 function HeadCanIssue(): boolean;
 var input: SliceInput;
 var r: RequestIndex;
@@ -515,13 +569,28 @@ begin
 
   r := input.request;
   l := requests[r].line;
-  if LineBusyInSlice(l) & (NONCOHERENT_WAITS_FOR_LINE | requests[r].coherent) then
-    return false;
-  end;
-  if requests[r].coherent & FindWay(l) != WAY_COUNT | FollowsAny(Follows(r)) then
+  if requests[r].coherent & FindWay(l) != WAY_COUNT | FollowsAny(Follows(r)) | Chains(r) then
     return FreeFragment();
   end;
   return true;
+end;
+
+-- A dirty answer holds a merge line until its write goes south.
+function MergeLinesHeld(): 0 .. REQUEST_COUNT + EVICTION_COUNT;
+var count: 0 .. REQUEST_COUNT + EVICTION_COUNT;
+begin
+  count := 0;
+  for r: RequestIndex do
+    if requests[r].stage != REQUEST_FREE & requests[r].merged then
+      count := count + 1;
+    end;
+  end;
+  for e: EvictionIndex do
+    if evictions[e].stage != EVICTION_FREE & evictions[e].dirty then
+      count := count + 1;
+    end;
+  end;
+  return count;
 end;
 
 -- A fill commits an eviction entry from its acceptance until it finds no
@@ -795,21 +864,136 @@ begin
   egress_count := egress_count + 1;
 end;
 
+-- OWED SNOOPS
+
+procedure SendInvalidates(i: FragmentIndex);
+var l: Line;
+begin
+  l := requests[fragments[i].request].line;
+  if Empty(fragments[i].targets) then
+    error "snoop without targets";
+  end;
+  for s: Socket do
+    if fragments[i].targets[s] then
+      if snoop_channel[s][i].valid then
+        error "snoop channel slot busy";
+      end;
+      snoop_channel[s][i].valid := true;
+      snoop_channel[s][i].line := l;
+      snoop_channel[s][i].kind := INVALIDATE;
+    end;
+  end;
+end;
+
+procedure SendBackInvalidate(e: EvictionIndex);
+var snoop: BackSnoop;
+begin
+  snoop.line := evictions[e].line;
+  snoop.targets := evictions[e].waiting;
+  snoop.eviction := e;
+  PushSnoop(snoop);
+end;
+
+-- An owed snoop leaves as soon as nothing of its line is ahead. The snoop
+-- unit's delay is left out, since a snoop may wait in its channel anyway.
+procedure SendOwed();
+begin
+  for i: FragmentIndex do
+    if fragments[i].valid & fragments[i].owed &
+       !FollowsAny(fragments[i].follows) & !fragments[i].chained then
+      fragments[i].owed := false;
+      SendInvalidates(i);
+    end;
+  end;
+  for e: EvictionIndex do
+    if evictions[e].stage = EVICTION_SNOOPING & evictions[e].owed & !FollowsAny(evictions[e].follows) then
+      evictions[e].owed := false;
+      SendBackInvalidate(e);
+    end;
+  end;
+end;
+
 -- RESPONSE UNIT
 
--- A fragment is done once every target has answered and every eviction of
--- its line that it follows has left the slice.
-procedure FinishFragment(i: FragmentIndex);
+-- A fragment is done once every target has answered and nothing of its line
+-- is left ahead of it in the slice. An eviction is done once every target
+-- has answered and the older evictions of its line have left.
+function FragmentDone(i: FragmentIndex): boolean;
+begin
+  return fragments[i].valid & !fragments[i].owed & Empty(fragments[i].waiting) &
+         !FollowsAny(fragments[i].follows) & !fragments[i].chained;
+end;
+
+function EvictionDone(e: EvictionIndex): boolean;
+begin
+  return evictions[e].stage = EVICTION_SNOOPING & !evictions[e].owed &
+         Empty(evictions[e].waiting) & !FollowsAny(evictions[e].follows);
+end;
+
+procedure RetireFragment(i: FragmentIndex);
 var r: RequestIndex;
 begin
-  if !Empty(fragments[i].waiting) | FollowsAny(fragments[i].follows) then
-    return;
-  end;
   r := fragments[i].request;
   requests[r].stage := REQUEST_EGRESS;
   Egress(FragmentItem(r));
   undefine fragments[i];
   fragments[i].valid := false;
+  for j: FragmentIndex do
+    if fragments[j].valid & fragments[j].chained then
+      if fragments[j].predecessor = i then
+        fragments[j].chained := false;
+        undefine fragments[j].predecessor;
+      end;
+    end;
+  end;
+end;
+
+procedure RetireEviction(e: EvictionIndex);
+begin
+  if evictions[e].dirty then
+    evictions[e].stage := EVICTION_WRITEBACK;
+    Egress(EvictionItem(e));
+  else
+    RemoveOrder(EvictionItem(e));
+    undefine evictions[e];
+    evictions[e].stage := EVICTION_FREE;
+  end;
+  for i: FragmentIndex do
+    if fragments[i].valid then
+      fragments[i].follows[e] := false;
+    end;
+  end;
+  for v: EvictionIndex do
+    if evictions[v].stage != EVICTION_FREE then
+      evictions[v].follows[e] := false;
+    end;
+  end;
+end;
+
+-- Results leave at once, each after those it follows. The result arbiter
+-- grants no eviction while a fragment is done, so a fragment parked behind
+-- an eviction leaves ahead of a later eviction of its line.
+procedure RetireFinished();
+var granted: boolean;
+begin
+  for pass := 0 to FRAGMENT_QUEUE_COUNT + EVICTION_COUNT - 1 do
+    granted := false;
+    for i: FragmentIndex do
+      if FragmentDone(i) then
+        RetireFragment(i);
+        granted := true;
+      end;
+    end;
+    if !granted then
+      for e: EvictionIndex do
+        if !granted & EvictionDone(e) then
+          RetireEviction(e);
+          granted := true;
+        end;
+      end;
+    end;
+  end;
+  SendOwed();
 end;
 
 procedure TakeResponse(s: Socket; i: FragmentIndex; response: Response);
@@ -844,7 +1028,7 @@ begin
     requests[r].merge_data := response.data;
   end;
 
-  FinishFragment(i);
+  RetireFinished();
 end;
 
 procedure TakeBackResponse(s: Socket; e: EvictionIndex; response: Response);
@@ -867,33 +1051,18 @@ begin
     evictions[e].data := response.data;
   end;
 
-  if Empty(evictions[e].waiting) then
-    if evictions[e].dirty then
-      evictions[e].stage := EVICTION_WRITEBACK;
-      Egress(EvictionItem(e));
-    else
-      RemoveOrder(EvictionItem(e));
-      undefine evictions[e];
-      evictions[e].stage := EVICTION_FREE;
-    end;
-
-    -- The eviction's result has left, after which its followers may finish.
-    for i: FragmentIndex do
-      if fragments[i].valid then
-        fragments[i].follows[e] := false;
-        FinishFragment(i);
-      end;
-    end;
-  end;
+  RetireFinished();
 end;
 
 -- A response reaches the top in the step that sends it. Its delay is left
 -- out because the block takes nothing from the answering socket before the
--- response (a new update of the line waits behind the live line).
+-- response (a new update of the line waits behind the live line). The top
+-- takes a response, clean or dirty, only while a merge line is free, so a
+-- socket answers only then.
 
 ruleset s: Socket; i: FragmentIndex do
   rule "socket answers an invalidate"
-    snoop_channel[s][i].valid
+    snoop_channel[s][i].valid & MergeLinesHeld() < MERGE_LINES
   ==>
   var l: Line;
   var response: Response;
@@ -912,7 +1081,9 @@ end;
 
 ruleset s: Socket; e: EvictionIndex do
   rule "socket answers a back-invalidate"
-    back_snoop_channel[s][e].valid
+    back_snoop_channel[s][e].valid & MergeLinesHeld() < MERGE_LINES &
+    !(DIRTY_BACK_ANSWER_LAST & cache[s][back_snoop_channel[s][e].line].dirty &
+      exists t: Socket do t != s & evictions[e].waiting[t] end)
   ==>
   var l: Line;
   var response: Response;
@@ -1068,12 +1239,16 @@ end;
 -- SLICE
 
 -- A coherent hit snoops the holders, and a fragment of a line under
--- eviction parks behind the eviction. Both take a fragment-queue entry.
+-- eviction, or behind an older fragment of its line, parks behind them. Both
+-- take a fragment-queue entry. A hit with something of its line ahead clears
+-- the filter entry at once but owes its snoop until nothing is left ahead.
 procedure IssueFragment(r: RequestIndex);
 var l: Line;
 var w: 0 .. WAY_COUNT;
 var hit: boolean;
 var follows: EvictionSet;
+var chained: boolean;
+var predecessor: FragmentIndex;
 var found: boolean;
 begin
   l := requests[r].line;
@@ -1084,12 +1259,19 @@ begin
   w := FindWay(l);
   hit := requests[r].coherent & w != WAY_COUNT;
   follows := Follows(r);
-  if !hit & !FollowsAny(follows) then
+  chained := Chains(r);
+  if chained then
+    predecessor := YoungestFragment(l);
+  end;
+  if !hit & !FollowsAny(follows) & !chained then
     requests[r].stage := REQUEST_EGRESS;
     Egress(FragmentItem(r));
     return;
   end;
   cover "a fragment parks behind an eviction of its line" FollowsAny(follows);
+  cover "a fragment follows an older fragment of its line" chained;
+  cover "a hit owes its snoop behind an eviction" hit & FollowsAny(follows);
+  cover "a hit owes its snoop behind an older fragment" hit & chained;
 
   found := false;
   for i: FragmentIndex do
@@ -1098,6 +1280,10 @@ begin
       fragments[i].valid := true;
       fragments[i].request := r;
       fragments[i].follows := follows;
+      fragments[i].chained := chained;
+      if chained then
+        fragments[i].predecessor := predecessor;
+      end;
       for s: Socket do
         fragments[i].targets[s] := false;
       end;
@@ -1105,20 +1291,9 @@ begin
         fragments[i].targets := filter[w].presence;
       end;
       fragments[i].waiting := fragments[i].targets;
-      if hit then
-        if Empty(filter[w].presence) then
-          error "snoop without targets";
-        end;
-        for s: Socket do
-          if filter[w].presence[s] then
-            if snoop_channel[s][i].valid then
-              error "snoop channel slot busy";
-            end;
-            snoop_channel[s][i].valid := true;
-            snoop_channel[s][i].line := l;
-            snoop_channel[s][i].kind := INVALIDATE;
-          end;
-        end;
+      fragments[i].owed := hit & SNOOP_WAITS_FOR_LINE & (FollowsAny(follows) | chained);
+      if hit & !fragments[i].owed then
+        SendInvalidates(i);
       end;
     end;
   end;
@@ -1136,7 +1311,7 @@ var l: Line;
 var s: Socket;
 var w: 0 .. WAY_COUNT;
 var v: Way;
-var snoop: BackSnoop;
+var follows: EvictionSet;
 var found: boolean;
 begin
   l := update.line;
@@ -1170,6 +1345,8 @@ begin
   -- Allocation
   v := Victim();
   if filter[v].state != ENTRY_INVALID then
+    follows := EvictionsOf(filter[v].line);
+    cover "an eviction owes its back-invalidate" FollowsAny(follows);
     found := false;
     for e: EvictionIndex do
       if !found & evictions[e].stage = EVICTION_FREE then
@@ -1178,12 +1355,13 @@ begin
         evictions[e].registered := false;
         evictions[e].line := filter[v].line;
         evictions[e].waiting := filter[v].presence;
+        evictions[e].follows := follows;
+        evictions[e].owed := SNOOP_WAITS_FOR_LINE & FollowsAny(follows);
         evictions[e].dirty := false;
         PushOrder(EvictionItem(e));
-        snoop.line := filter[v].line;
-        snoop.targets := filter[v].presence;
-        snoop.eviction := e;
-        PushSnoop(snoop);
+        if !evictions[e].owed then
+          SendBackInvalidate(e);
+        end;
       end;
     end;
     if !found then
@@ -1348,7 +1526,7 @@ invariant "only an owner is dirty"
 
 -- A holder, or a socket that a fill is on its way to, is in its line's entry,
 -- or its update is still in the slice queue ahead of every later fragment,
--- or a snoop from the block is still on its way to it.
+-- or a snoop from the block is owed to it or on its way to it.
 function Recorded(s: Socket; l: Line): boolean;
 begin
   return (exists w: Way do
@@ -1361,6 +1539,12 @@ begin
             i < snoop_port_count & snoop_port[i].line = l & snoop_port[i].targets[s] end)
        | (exists i: FragmentIndex do
             snoop_channel[s][i].valid & snoop_channel[s][i].line = l end)
+       | (exists i: FragmentIndex do
+            fragments[i].valid & fragments[i].owed & fragments[i].targets[s] &
+            requests[fragments[i].request].line = l end)
+       | (exists e: EvictionIndex do
+            evictions[e].stage = EVICTION_SNOOPING & evictions[e].owed & evictions[e].waiting[s] &
+            evictions[e].line = l end)
        | (exists e: EvictionIndex do
             back_snoop_channel[s][e].valid & back_snoop_channel[s][e].line = l end);
 end;
@@ -1393,7 +1577,6 @@ invariant "a holder has the newest data"
     Holds(s, l) -> cache[s][l].data = NEWEST
   end end;
 
--- The pipeline model lets two evictions of one line leave in either order.
 invariant "two evictions of one line never both take dirty data"
   forall d: EvictionIndex do forall e: EvictionIndex do
     (d != e & evictions[d].stage != EVICTION_FREE & evictions[e].stage != EVICTION_FREE &
@@ -1418,6 +1601,11 @@ invariant "memory and the dirty copies keep the newest data"
 
 cover "an update waits behind a live line"
   tracker_count > 0 & LineLive(tracker_queue[0].line);
+
+cover "a dirty answer holds the merge line while another entry awaits answers"
+  MergeLinesHeld() = MERGE_LINES &
+  (exists i: FragmentIndex do fragments[i].valid & !Empty(fragments[i].waiting) end |
+   exists e: EvictionIndex do evictions[e].stage = EVICTION_SNOOPING & !Empty(evictions[e].waiting) end);
 
 liveness "every write completes"
   request_count = 0;
