@@ -669,7 +669,7 @@ waiting at the head of the input queue. We checked the change against
 hazards", "Protocol models" and "Sizing") and "Bowerbird-HA interfaces"
 (sections "Fragments and snoops", "Read-tracker updates" and "Where requests
 meet"). R30 and R31 were found by simulating the design at the parent
-commit, and both are fixed. R32 to R35 are open.
+commit, and both are fixed. R35 is fixed in the message model.
 
 We considered holding updates of a line from the creation of its eviction,
 either at the head of the slice's input queue or by setting the live-line
@@ -801,10 +801,13 @@ In these cases no fault was found:
        it cannot show R30. The pipeline model checks the deadlock and the
        order of results, but not data.
      - minor
-     - Give the message model the owed snoop and the chain of fragments,
-       and a merge buffer of one line, and keep the run of the pipeline
-       model that must fail.
-     - message model, not yet changed
+     - The message model has the owed snoops, the chain of fragments, a
+       fragment queue of 2 and a merge buffer of one line, which a dirty
+       line holds until its write goes south. A socket answers only while
+       the merge line is free. Without the owed snoop the model deadlocks
+       as in R30. It found R38.
+     - message model, runs ``messages`` and ``messages_snoop_ignores_line``;
+       pipeline run ``pipeline_snoop_ignores_line``
 
 The mutant and coverage run of the top passed: 26 of 30 mutants caught over
 all modules and 20 of 20 in control logic, 99.8% of lines and 98.9% of
@@ -918,3 +921,70 @@ check or timing on the change. The answer's clock gate now takes
 ``access_valid`` with the reset term inside it, and the 33 answer registers
 lose their reset multiplexers. The 40 ns bound was worked by hand and is not
 simulated near its edge.
+
+Review of the message model's merge line
+----------------------------------------
+
+The message model now follows the slice's waits behind a line (R35). A hit
+with an eviction or an older fragment of its line ahead owes its snoop, an
+eviction behind an older eviction of its line owes its back-invalidate, a
+fragment behind an older fragment of its line takes a fragment-queue entry at
+once, and one merge line stands for a full merge buffer. We read the model
+against the slice's lookup, fragment queue, eviction buffer and snoop unit,
+the top's response unit, and "Bowerbird-HA specification" (sections
+"Ordering and hazards" and "Protocol models").
+
+With the merge line in place the model found R38, which the owed snoops do
+not cover, because the dirty and the clean answer belong to one eviction. The
+passing run takes a dirty answer to a back-invalidate only after the
+eviction's other answers, and the run ``messages_dirty_back_answer_first``
+drops that order and must deadlock.
+
+In these cases no fault was found:
+
+- Owed snoops. Without them the model deadlocks after 444,182 states (run
+  ``messages_snoop_ignores_line``). An owned fill of the written line passes
+  its eviction, the write hits the new owner behind the eviction and takes
+  the merge line with its dirty answer, and the old sharer's clean answer to
+  the back-invalidate is never taken. With them the run passes.
+- Filter. The check that the filter misses no holder counts an owed snoop as
+  one on its way, and passes.
+- Chains. Both writes can be in the fragment queue at once, the second
+  following the first, and writes of one line still reach memory in order.
+  When a noncoherent write neither parks nor follows an older write of its
+  line, the model still finds them out of order (run
+  ``messages_noncoherent_overtakes``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 8 32 18
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R38
+     - Sockets 0 and 5 share line A. A fill of another line evicts A, and
+       the back-invalidate to both waits for a west credit. Socket 5 asks
+       for an owned fill of A, the read tracker invalidates socket 0's copy,
+       and the fill passes the eviction, whose live-line entry is not yet
+       set. Socket 5 writes A. When credits come back, socket 5's dirty
+       answer arrives first and takes a merge line, and the eviction is done
+       only once socket 0's clean answer is in. Four such evictions, one in
+       each slice, hold all four merge lines, ``snoop_rsp_ready`` stays low
+       and the clean answers are never taken.
+     - serious
+     - None in the RTL. An eviction could send its dirty line to egress as
+       soon as the dirty answer is in, since its other targets can only
+       answer clean, or the update router could hold a fill of a line that
+       has an eviction in its slice. Neither has been tried.
+     - message model, run ``messages_dirty_back_answer_first`` (must
+       fail); no bench case
+
+``make model`` passed its six checks and found all twenty-one expected
+counterexamples in 17 minutes 40 seconds, one run at a time on two threads
+("Bowerbird-HA specification", section "Protocol models", gives the figures).
+The RTL and the testbench did not change, and we ran no bench. No bench case
+reproduces R38. Its four-slice form was worked by hand from the model's trace
+and the response unit's ready rule, and has not been simulated.

@@ -775,9 +775,12 @@ it accepts after the write's transfer, which keeps that early release safe
 **Responses cannot deadlock.** Only an owned line, which has one holder, can
 answer dirty. A snoop leaves only for an entry with nothing of its line ahead
 in the slice, so a dirty answer completes its entry, which is then done and
-retires through the result port to egress. A response, clean or dirty, waits
-only while fewer than two merge lines are free, and only egress drains the
-merge buffer, so it waits for south credits at most. No response waits for
+retires through the result port to egress. An eviction that a sharer's owned
+fill has passed is the exception, because its stale target can still owe a
+clean answer after the dirty one (R38 in "Bowerbird-HA design review"). A
+response, clean or dirty, waits only while fewer than two merge lines are
+free, and only egress drains the merge buffer, so it waits for south credits
+at most. No response waits for
 ingress, for an update or for another response.
 
 **BIST start.** The filter is erased without invalidating any holder, so a
@@ -801,24 +804,37 @@ requests collide.
 
 The message model follows whole transactions between the sockets, the read
 tracker, the block and the memory controller. It has 2 peer sockets, one set
-of one way, two lines (one written and one that evicts it), 2 requests and 2
-eviction entries, so that the written line can be evicted twice at once. It
-carries coherent and noncoherent writes of one fragment each with partial or
-full enables, updates of all three kinds with their fills, evictions, snoops,
-clean and dirty responses, the merge buffer, egress held by south credits,
-and acknowledgements and completions. The memory controller returns a posted
+of one way, two lines (one written and one that evicts it), 2 requests, a
+fragment queue of 2, 2 eviction entries, so that the written line can be
+evicted twice at once, and a merge buffer of one line. It carries coherent
+and noncoherent writes of one fragment each with partial or full enables,
+updates of all three kinds with their fills, evictions, snoops, clean and
+dirty responses, the merge buffer, egress held by south credits, and
+acknowledgements and completions. The memory controller returns a posted
 write to every later read. The live-line table protects a line from ingress
 to its transfer south, and an eviction from the top's sight of its
 back-invalidate to its end. The update router takes an update only while the
 slice has an eviction entry for it besides those promised to fills already
 taken. A fragment of a line under eviction parks behind the eviction, and an
 update passes it. While an update waits, a beat of its line may be held in
-the ingress register, and the update is then taken ahead of it. The model
+the ingress register, and the update is then taken ahead of it.
+
+The slice's waits behind a line are those of "Ordering and hazards". A
+fragment behind an older fragment of its line takes a fragment-queue entry at
+once and is done only after that fragment has retired. A hit with an
+eviction or an older fragment of its line ahead clears the filter entry and
+owes its snoop until nothing of the line is ahead, and an eviction behind an
+older eviction of its line owes its back-invalidate and leaves after it. No
+eviction leaves while a fragment is done. A socket answers a snoop only while
+the merge line is free, because the top cannot see beforehand whether the
+answer is dirty, and a dirty line holds the merge line until its write goes
+south. The one line stands for a merge buffer that is full. The model
 checks that an owner excludes every other holder, that only an owner is
-dirty, that the filter misses no holder, that every holder and memory keep
-the newest data, that writes of one line reach memory in order, that two
-evictions of one line never both take dirty data, and that every write
-completes.
+dirty, that the filter misses no holder (an owed snoop counts as one on its
+way), that every holder and memory keep the newest data, that writes of one
+line reach memory in order, that two evictions of one line never both take
+dirty data, that every write completes, and that some step is always
+possible.
 
 The pipeline model runs one slice cycle by cycle, with the top's output
 registers, the spine, the slice port registers, an input queue of 9 (6
@@ -846,14 +862,13 @@ before it has drained, which also catches a response that can never be
 taken. With the slice's rule in place, two evictions of one
 line also leave in the order they were made.
 
-``make model`` builds both with rumur and runs six checks and nineteen runs
+``make model`` builds both with rumur and runs six checks and twenty-one runs
 that must fail, each under five minutes on two threads. The model has the
 design's 6 credits and a queue of 9, where the credits never run out within
 six inputs, so one more run keeps the 4 credits and queue of 7 that the model
 had before, and covers the top waiting for a credit. The wrap of the slice's
-10-entry queue is left to the bench. The table gives the runs of the model
-with the merge line and the chain of fragments, two at a time on two threads
-each.
+10-entry queue is left to the bench. The table gives the runs of ``make
+model`` one at a time on two threads each.
 
 .. list-table::
    :header-rows: 1
@@ -863,35 +878,36 @@ each.
      - States
      - Time (s)
    * - messages
-     - 2 sockets, 1 set of 1 way, 2 lines, 2 requests, 2 evictions
-     - 2,144,238
-     - 81
+     - 2 sockets, 1 set of 1 way, 2 lines, 2 requests, 2 fragment-queue
+       entries, 2 evictions, 1 merge line
+     - 2,043,726
+     - 129
    * - pipeline
      - 1 set of 2 ways, 3 lines, up to 6 inputs
      - 11,862,095
-     - 122
+     - 152
    * - pipeline, four lines
      - 4 lines, up to 5 inputs
      - 1,832,287
-     - 21
+     - 26
    * - pipeline, two sets
      - 2 sets, 2 lines, up to 7 inputs
      - 6,073,797
-     - 63
+     - 79
    * - pipeline, seven inputs
      - 3 lines, up to 7 inputs, fills and noncoherent fragments only
      - 5,197,137
-     - 60
+     - 68
    * - pipeline, four credits
      - as the pipeline run, with 4 credits and a queue of 7
      - 11,735,103
-     - 117
+     - 141
 
 The message model needed 1 way, because 2 lines in 2 ways never evict. Each
 of its rules was turned off in a run that must fail: updates held by a live
 write, evictions in the live-line table, a fill discarded after a snoop, a
-noncoherent write waiting for its line, the dirty merge and the south-port
-rule. Each failure is a directed case of the bench.
+noncoherent write waiting for its line, the dirty merge, the south-port
+rule and the owed snoop. Each failure is a directed case of the bench.
 
 The pipeline model found six faults in the plan as first written, and each
 fix is in the slice as built:
@@ -933,7 +949,8 @@ The rules added since then each have a run that must fail without them:
   inputs with one fragment as the sixth).
 - Without the wait of a snoop for the entries of its line ahead of it, a hit
   behind an eviction takes the merge line with a dirty answer, and the
-  eviction's answer can never be taken (pipeline model, deadlock).
+  eviction's answer can never be taken (pipeline and message models,
+  deadlock).
 
 Updates that pass an eviction of their own line were first argued safe on
 the grounds that the eviction's back-invalidate can find no dirty data. The
@@ -945,6 +962,16 @@ dirty line to the first back-invalidate that reaches it, and no fill of the
 line is taken from the cycle that back-invalidate leaves until its eviction
 has finished, so only one of two evictions of a line in the slice can be
 dirty, which the full run checks.
+
+The same passing fill gives an eviction with two targets, one of them dirty
+and one that the tracker has already invalidated. In the message model the
+dirty answer can come first and take the merge line, and the eviction then
+waits for its clean answer, which the top does not take while no merge line
+is free. The design does not prevent this (R38 in "Bowerbird-HA design
+review"), and the owed snoops do not help, because both answers belong to one
+entry. The passing run therefore lets a socket answer a back-invalidate
+dirty only after the eviction's other targets have answered. Without that
+order the model deadlocks.
 
 The pipeline model also found a case in which the slice as first built broke
 its own rule. A noncoherent fragment parked behind an eviction left its
@@ -967,11 +994,12 @@ The models leave out the following:
 - In the pipeline model, data, byte enables, egress and more than one
   socket. Responses arrive after any delay, and fragment snoops are not
   sent. A merge line is freed when its entry retires.
-- In the message model, the merge buffer's limit. It sends a parked write's
-  invalidate at once, so it does not check the wait of a snoop for its line,
-  which the pipeline model checks. It also holds a write at the slice while
-  an older write of its line is in the fragment queue, which gives memory
-  the same order as the slice's chain of fragments.
+- In the message model, the snoop unit's queue. An owed snoop leaves in the
+  step in which nothing of its line is left ahead, and its wait in the snoop
+  channel stands for the queue. Results also leave in the step in which they
+  are done, each after those that they follow.
+- In the message model, a dirty answer to a back-invalidate ahead of the
+  eviction's other answers (R38).
 - The partial tag and its false matches, which only delay an update.
 - The 16 waiting cycles before a beat is held. The message model may hold any
   beat while an update of its line waits, and the pipeline model has no
