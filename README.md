@@ -133,9 +133,11 @@ specification's estimates, so every power and IR figure is an estimate.
 - `credits_owed` in the input queue is 3 bits wide whatever the credit
   count (design review R27; harmless at 6), and a comment in the lookup
   still says that the head's kind is read from the queue's entries;
-- the message model still parks a write behind an eviction with its snoop
-  sent and has no merge-buffer limit (design review R35); the pipeline model
-  carries the held snoops;
+- an eviction that a sharer's owned fill has passed can take a merge line
+  with the new owner's dirty answer while its stale target's clean answer
+  waits, and four such evictions stop the west response port (design
+  review R38). The message model finds this deadlock, and its passing run
+  takes that dirty answer last;
 - a core reset shorter than 40 ns during an APB access to a core register
   can let the core serve the access twice (design review R37); the
   interface asks the chip for the longer reset instead;
@@ -189,7 +191,7 @@ protocol models.
 | `make eco-patches` | the router patches of the top's ECO stage result against its source or its own route |
 | `make handoff`, `make pin-order` | the hand-off views of both levels with their manifest (`build/handoff`), and the pin order per edge, checked against each routed database |
 | `make flat-timing`, `make port-budgets` | flat timing across both levels in all modes and corners, and the slice port budgets against the top |
-| `make model` | the two Murphi models, six runs that must pass and nineteen that must find their counterexample (outside CI) |
+| `make model` | the two Murphi models, six runs that must pass and twenty-one that must find their counterexample (outside CI) |
 
 Each own check has a `-bad` target that must fail on a known bad input.
 Build outputs go to `build/`, which is not part of the repository.
