@@ -806,8 +806,9 @@ In these cases no fault was found:
        line holds until its write goes south. A socket answers only while
        the merge line is free. Without the owed snoop the model deadlocks
        as in R30. It found R38.
-     - message model, runs ``messages`` and ``messages_snoop_ignores_line``;
-       pipeline run ``pipeline_snoop_ignores_line``
+     - message model, runs ``messages``, ``messages_snoop_ignores_line``
+       and ``messages_back_invalidate_ignores_line``; pipeline run
+       ``pipeline_snoop_ignores_line``
 
 The mutant and coverage run of the top passed: 26 of 30 mutants caught over
 all modules and 20 of 20 in control logic, 99.8% of lines and 98.9% of
@@ -946,7 +947,11 @@ In these cases no fault was found:
   ``messages_snoop_ignores_line``). An owned fill of the written line passes
   its eviction, the write hits the new owner behind the eviction and takes
   the merge line with its dirty answer, and the old sharer's clean answer to
-  the back-invalidate is never taken. With them the run passes.
+  the back-invalidate is never taken. With only the second back-invalidate
+  of a line sent at once, its dirty answer holds the merge line while the
+  first eviction waits, and the model deadlocks after 799,567 states (run
+  ``messages_back_invalidate_ignores_line``). With both waits the run
+  passes.
 - Filter. The check that the filter misses no holder counts an owed snoop as
   one on its way, and passes.
 - Chains. Both writes can be in the fragment queue at once, the second
@@ -982,8 +987,8 @@ In these cases no fault was found:
      - message model, run ``messages_dirty_back_answer_first`` (must
        fail); no bench case
 
-``make model`` passed its six checks and found all twenty-one expected
-counterexamples in 17 minutes 40 seconds, one run at a time on two threads
+``make model`` passed its six checks and found all twenty-two expected
+counterexamples in 16 minutes 8 seconds, one run at a time on two threads
 ("Bowerbird-HA specification", section "Protocol models", gives the figures).
 The RTL and the testbench did not change, and we ran no bench. No bench case
 reproduces R38. Its four-slice form was worked by hand from the model's trace

@@ -862,7 +862,7 @@ before it has drained, which also catches a response that can never be
 taken. With the slice's rule in place, two evictions of one
 line also leave in the order they were made.
 
-``make model`` builds both with rumur and runs six checks and twenty-one runs
+``make model`` builds both with rumur and runs six checks and twenty-two runs
 that must fail, each under five minutes on two threads. The model has the
 design's 6 credits and a queue of 9, where the credits never run out within
 six inputs, so one more run keeps the 4 credits and queue of 7 that the model
@@ -881,27 +881,27 @@ model`` one at a time on two threads each.
      - 2 sockets, 1 set of 1 way, 2 lines, 2 requests, 2 fragment-queue
        entries, 2 evictions, 1 merge line
      - 2,043,726
-     - 129
+     - 116
    * - pipeline
      - 1 set of 2 ways, 3 lines, up to 6 inputs
      - 11,862,095
-     - 152
+     - 123
    * - pipeline, four lines
      - 4 lines, up to 5 inputs
      - 1,832,287
-     - 26
+     - 22
    * - pipeline, two sets
      - 2 sets, 2 lines, up to 7 inputs
      - 6,073,797
-     - 79
+     - 65
    * - pipeline, seven inputs
      - 3 lines, up to 7 inputs, fills and noncoherent fragments only
      - 5,197,137
-     - 68
+     - 57
    * - pipeline, four credits
      - as the pipeline run, with 4 credits and a queue of 7
      - 11,735,103
-     - 141
+     - 117
 
 The message model needed 1 way, because 2 lines in 2 ways never evict. Each
 of its rules was turned off in a run that must fail: updates held by a live
@@ -950,7 +950,8 @@ The rules added since then each have a run that must fail without them:
 - Without the wait of a snoop for the entries of its line ahead of it, a hit
   behind an eviction takes the merge line with a dirty answer, and the
   eviction's answer can never be taken (pipeline and message models,
-  deadlock).
+  deadlock). In the message model a second eviction of a line that sends its
+  back-invalidate at once does the same.
 
 Updates that pass an eviction of their own line were first argued safe on
 the grounds that the eviction's back-invalidate can find no dirty data. The

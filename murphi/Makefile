@@ -82,6 +82,7 @@ COUNTEREXAMPLES := \
   messages_fragment_ignores_eviction \
   messages_starving_update_beside_write \
   messages_snoop_ignores_line \
+  messages_back_invalidate_ignores_line \
   messages_dirty_back_answer_first \
   pipeline_noncoherent_passes_fill \
   pipeline_fills_admitted_without_room \
@@ -133,6 +134,14 @@ messages_starving_update_beside_write_EXPECT := a holder has the newest data
 messages_snoop_ignores_line_MODEL := messages
 messages_snoop_ignores_line_EDIT := -e 's/SNOOP_WAITS_FOR_LINE: true/SNOOP_WAITS_FOR_LINE: false/'
 messages_snoop_ignores_line_EXPECT := deadlock
+
+# The same with the hits' snoops held and only the second back-invalidate of
+# a line sent at once. Its dirty answer takes the merge line while the first
+# eviction still waits for an answer.
+messages_back_invalidate_ignores_line_MODEL := messages
+messages_back_invalidate_ignores_line_EDIT := \
+  -e 's/evictions\[e\].owed := SNOOP_WAITS_FOR_LINE & FollowsAny(follows);/evictions[e].owed := false;/'
+messages_back_invalidate_ignores_line_EXPECT := deadlock
 
 # An eviction with a dirty target and a stale one holds the merge line with
 # its dirty answer while the stale target's answer waits. The design has this

@@ -191,7 +191,7 @@ protocol models.
 | `make eco-patches` | the router patches of the top's ECO stage result against its source or its own route |
 | `make handoff`, `make pin-order` | the hand-off views of both levels with their manifest (`build/handoff`), and the pin order per edge, checked against each routed database |
 | `make flat-timing`, `make port-budgets` | flat timing across both levels in all modes and corners, and the slice port budgets against the top |
-| `make model` | the two Murphi models, six runs that must pass and twenty-one that must find their counterexample (outside CI) |
+| `make model` | the two Murphi models, six runs that must pass and twenty-two that must find their counterexample (outside CI) |
 
 Each own check has a `-bad` target that must fail on a known bad input.
 Build outputs go to `build/`, which is not part of the repository.
