@@ -29,6 +29,7 @@ package bench_scoreboard;
     presence_t targets;
     int after_cycle;                     // beats taken from this cycle on are ordered after it
     bit predicted;
+    bit follows;                         // made while an older eviction of the line had not sent its snoop
     snoop_record snoop;
   endclass
 
@@ -70,6 +71,7 @@ package bench_scoreboard;
     int invalidate_snoops;
     int eviction_snoops;
     int evictions_predicted;
+    int owed_back_invalidates [SLICES][EVICTIONS];   // by slice and eviction-buffer entry
     int writebacks;
     int merges;
     int updates;
@@ -90,6 +92,8 @@ package bench_scoreboard;
       invalidate_snoops = 0;
       eviction_snoops = 0;
       evictions_predicted = 0;
+      foreach (owed_back_invalidates[slice, entry])
+        owed_back_invalidates[slice][entry] = 0;
       writebacks = 0;
       merges = 0;
       updates = 0;
@@ -332,6 +336,10 @@ package bench_scoreboard;
         eviction.predicted = 1;
         eviction.snoop = null;
         victim_state = state_of(victim);
+        eviction.follows = 0;
+        foreach (victim_state.evictions[i])
+          if (victim_state.evictions[i].snoop == null)
+            eviction.follows = 1;
         victim_state.evictions.push_back(eviction);
         evictions_predicted++;
         evictions_open++;
@@ -389,11 +397,27 @@ package bench_scoreboard;
         eviction.targets = snoop.targets;
         eviction.after_cycle = cycle + 1;
         eviction.predicted = 0;
+        eviction.follows = 0;
         state.evictions.push_back(eviction);
         evictions_open++;
       end else if (snoop.targets != eviction.targets)
         report_error($sformatf("back-invalidate of line %h to %b, but the victim entry records %b",
                                snoop.line, snoop.targets, eviction.targets));
+
+      // An eviction made behind an older one of its line owes its snoop
+      // until that one has all its answers. The tag's index field names the
+      // eviction-buffer entry that owed it.
+      if (eviction.follows) begin
+        foreach (state.evictions[i]) begin
+          if (state.evictions[i] == eviction)
+            break;
+          if (state.evictions[i].snoop == null ||
+              state.evictions[i].snoop.answered != state.evictions[i].snoop.targets)
+            report_error($sformatf("back-invalidate of line %h left before the older eviction of the line was answered",
+                                   snoop.line));
+        end
+        owed_back_invalidates[snoop.tag[1:0]][snoop.tag[4:3]]++;
+      end
       eviction.snoop = snoop;
     endfunction
 
