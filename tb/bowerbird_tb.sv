@@ -1564,8 +1564,13 @@ module bowerbird_tb;
   // late, and the second back-invalidate must wait until that answer is in.
   // Hits of other lines of the slice arrive back to back around that answer,
   // so the held back-invalidate becomes due in a cycle in which the slice
-  // also makes a new snoop.
-  task automatic evict_behind_parked_write(int west_credits, int slice, int burst_lead);
+  // also makes a new snoop. The second eviction owes its back-invalidate at
+  // eviction-buffer entry owed_entry. For entry 0 two neighbouring evictions
+  // go ahead of the first one and are answered before the second. For a
+  // higher entry the first eviction takes entry 0 alone, and owed_entry - 1
+  // neighbouring allocations are offered back to back just ahead of the
+  // second, inside the fills that the east port takes before it closes.
+  task automatic evict_behind_parked_write(int west_credits, int slice, int burst_lead, int owed_entry);
     localparam int SET = 97;
     localparam int ANSWER = 200;         // latency of the first eviction's socket
     line_t burst [$];
@@ -1583,6 +1588,10 @@ module bowerbird_tb;
     line_t neighbour_victims [2];
     int neighbour_sockets [2];
     int granted_before;
+    int granted_start;
+    update_intent neighbours [$];
+
+    granted_start = peers.credits_granted;
 
     // Lines for the burst of hits, 24 lines in six 256-byte blocks
     for (int k = 0; k < 24; k++) begin
@@ -1605,28 +1614,32 @@ module bowerbird_tb;
     dropped_way = (first_way + 1) % WAYS;
     owner = (first_socket + 3) % SOCKETS;
 
-    // First eviction, held in the block. Allocations into the two
-    // neighbouring sets go just ahead of it, so it takes eviction-buffer entry
-    // 2. The three fills are offered back to back, before the east port can
-    // close on the first two evictions, so all three are taken.
-    for (int k = 0; k < 2; k++)
-      void'(tracker.add(fresh_line(slice, SET + 1 + k), owner, UPDATE_SHARED_FILL));
+    // First eviction, held in the block. For entry 0 allocations into the
+    // two neighbouring sets go just ahead of it, so it takes eviction-buffer
+    // entry 2. The three fills are offered back to back, before the east port
+    // can close on the first two evictions, so all three are taken.
+    if (owed_entry == 0)
+      for (int k = 0; k < 2; k++)
+        void'(tracker.add(fresh_line(slice, SET + 1 + k), owner, UPDATE_SHARED_FILL));
     apply_update(fresh_line(slice, SET), owner, UPDATE_SHARED_FILL, "allocation that evicts the line");
 
     // Two credits let the neighbouring back-invalidates leave, and the rest
     // stay with the peers until the second eviction
-    granted_before = peers.credits_granted;
-    peers.credits_to_grant = 2;
-    for (int i = 0; i < 20 && peers.credits_granted - granted_before < 2; i++)
-      @(negedge clk);
-    peers.withhold_credits = 1;
-    for (int i = 0; i < 300 && !(eviction_answered(neighbour_victims[0], neighbour_sockets[0]) &&
-                                 eviction_answered(neighbour_victims[1], neighbour_sockets[1])); i++)
-      @(negedge clk);
-    for (int k = 0; k < 2; k++)
-      if (!eviction_answered(neighbour_victims[k], neighbour_sockets[k]))
-        report_error($sformatf("the back-invalidate of line %h was not answered on the first two credits",
-                               neighbour_victims[k]));
+    if (owed_entry == 0) begin
+      granted_before = peers.credits_granted;
+      peers.credits_to_grant = 2;
+      for (int i = 0; i < 20 && peers.credits_granted - granted_before < 2; i++)
+        @(negedge clk);
+      peers.withhold_credits = 1;
+      for (int i = 0; i < 300 && !(eviction_answered(neighbour_victims[0], neighbour_sockets[0]) &&
+                                   eviction_answered(neighbour_victims[1], neighbour_sockets[1])); i++)
+        @(negedge clk);
+      for (int k = 0; k < 2; k++)
+        if (!eviction_answered(neighbour_victims[k], neighbour_sockets[k]))
+          report_error($sformatf("the back-invalidate of line %h was not answered on the first two credits",
+                                 neighbour_victims[k]));
+    end else
+      peers.withhold_credits = 1;
 
     // A clean drop frees the next way, and an owned fill of the line takes it without a victim
     apply_update(line_of(slice, SET, board.filter.entries[slice][SET][dropped_way].tag), dropped_way,
@@ -1654,12 +1667,20 @@ module bowerbird_tb;
     wait_cycles(30);
     expect_writes(line, 0, "noncoherent write behind an eviction without west credits");
 
-    // Second eviction, then the credits
+    // Second eviction, behind the neighbouring ones that fill the entries
+    // between, then the credits
+    neighbours.delete();
+    for (int k = 0; k < owed_entry - 1; k++)
+      neighbours.push_back(tracker.add(fresh_line(slice, SET + 1 + k), owner, UPDATE_SHARED_FILL));
     apply_update(fresh_line(slice, SET), owner, UPDATE_SHARED_FILL, "allocation that evicts the line again");
+    foreach (neighbours[k])
+      if (neighbours[k].taken_cycle < 0)
+        report_error($sformatf("slice %0d: neighbouring allocation %0d not taken ahead of the second eviction",
+                               slice, k));
     peers.socket_latency[first_socket] = ANSWER;
     peers.exact_socket_latency = 1;
     peers.credit_total = west_credits;
-    peers.credits_to_grant = west_credits - 2;
+    peers.credits_to_grant = west_credits - (peers.credits_granted - granted_start);
     peers.withhold_credits = 0;
     for (int i = 0; i < 300 && snoop_since(line, first_socket, 0) == null; i++)
       @(negedge clk);
@@ -1721,19 +1742,37 @@ module bowerbird_tb;
     west_credits = peers.credit_total;
     peers.credit_total = 0;
     start_up();
-    evict_behind_parked_write(west_credits, 0, 9);
+    evict_behind_parked_write(west_credits, 0, 9, 0);
 
     // The same in every slice, each time after a core reset that takes the
     // west credits back. The burst's hits reach the slice three in every six
-    // cycles, so each slice takes it twice, three cycles apart.
-    for (int round = 1; round < 2 * SLICES; round++) begin
+    // cycles, so each slice takes it twice, three cycles apart, with the
+    // back-invalidate owed at entry 0. Then every slice owes it at entries 1
+    // and 2.
+    for (int round = 1; round < 4 * SLICES; round++) begin
       core_reset_assert();
       wait_cycles(10);
       peers.credit_total = 0;
       core_reset_release();
       wait_ports_open();
-      evict_behind_parked_write(west_credits, round / 2, (round % 2 == 0) ? 9 : 12);
+      if (round < 2 * SLICES)
+        evict_behind_parked_write(west_credits, round / 2, (round % 2 == 0) ? 9 : 12, 0);
+      else
+        evict_behind_parked_write(west_credits, (round - 2 * SLICES) / 2, (round % 2 == 0) ? 9 : 12,
+                                  1 + round % 2);
     end
+
+    // Owed back-invalidates by entry. The east port takes a fill only while
+    // at most one eviction entry is reserved, and only one more fill can be
+    // on its way then, so no more than three entries are ever in use and
+    // entry 3 is never allocated. Its count is printed and not required.
+    for (int slice = 0; slice < SLICES; slice++)
+      for (int entry = 0; entry < EVICTIONS; entry++) begin
+        $display("INFO slice %0d: %0d back-invalidates owed at eviction-buffer entry %0d", slice,
+                 board.owed_back_invalidates[slice][entry], entry);
+        if (entry < EVICTIONS - 1 && board.owed_back_invalidates[slice][entry] == 0)
+          report_error($sformatf("slice %0d: eviction-buffer entry %0d never owed a back-invalidate", slice, entry));
+      end
 
     for (int slice = 0; slice < SLICES; slice++) begin
 
