@@ -918,3 +918,104 @@ check or timing on the change. The answer's clock gate now takes
 ``access_valid`` with the reset term inside it, and the 33 answer registers
 lose their reset multiplexers. The 40 ns bound was worked by hand and is not
 simulated near its edge.
+
+Review of the owed back-invalidates and the snoop read port in the bench
+-------------------------------------------------------------------------
+
+The slice's mutant run left one mutant alive, bit 4 of ``snoop_index``
+stuck at 0 in the compare of the fragment queue's snoop read port. The
+report does not name the entry, but the mutated netlist compares it with
+13. R34 also left most eviction-buffer entries without an owed
+back-invalidate, and in the 12 runs only entry 0 of each slice ever owed
+one. We read ``slice_fragment_queue``, ``slice_snoop_unit``,
+``slice_eviction_buffer``, the fill reservation in ``slice_lookup`` and the
+update router against "Bowerbird-HA specification" (sections "Slice ports"
+and "Ordering and hazards") and its snoop tag.
+
+The fault has a different effect at each of the 24 entries:
+
+- Entries 0 to 7. Entry e also matches index e + 16, but entry e + 16 comes
+  later in the loop and wins, so the read is the same at every index. A SAT
+  proof of the read port alone, good against faulted, holds for all 32
+  indices.
+- Entries 8 to 15. Entry e also matches index e + 16, which is 24 to 31 and
+  names no entry. The read port then differs only at that index, which the
+  same proof finds (29 for entry 13). The index comes from the snoop unit's
+  queue, which is written only from the fragment queue's free-entry and
+  owed-entry encoders (at most 23) and from eviction entries, whose reads
+  take the eviction buffer's payload. A k-induction proof of the snoop unit
+  alone, with those inputs assumed below 24 and its own two checks assumed,
+  shows that the index of a waiting fragment snoop stays below 24 after
+  reset. No output can change, so no bench case can catch the mutant on
+  these entries. Sign-off's own proof stops at its frame limit and counts
+  it as a survivor.
+- Entries 16 to 23. The compare can never match, so a waiting snoop of that
+  entry leaves with line 0, no targets and slot 0. Runs ``snoop_queue``
+  and ``line_waits`` catch it at each of these entries, with "snoop of line
+  000000000 has no target" at cycles 1,844 to 1,872 and 17,523 to 26,041.
+
+We ran the slice bench on copies of the RTL with the fault at entries 0 to
+4, 13 and 16 to 23, which are not kept. The first six pass and the last
+eight fail as above.
+
+Run ``evictions`` now also owes the second back-invalidate of a line at
+eviction-buffer entries 1 and 2 of every slice, and counts the owed
+back-invalidates by slice and entry from the snoop tag. The scoreboard also
+checks every owed back-invalidate against the answers of the older eviction
+of its line. The run prints the counts (2, 1 and 1 at entries 0 to 2 of every
+slice, equal to the RTL's own allocations behind an older eviction) and
+fails when entry 0, 1 or 2 of a slice owed none. On copies of the RTL, which
+are not kept, an owed flag of entry 1 or 2 that is never cleared or never
+set passes the old bench and fails the new one.
+
+No owed back-invalidate can reach entry 3 (R40).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 8 32 18
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R38
+     - An owed back-invalidate at eviction-buffer entry 1 or 2 whose owed
+       flag is never set, or never cleared. No run made an eviction behind
+       an older one of its line at any entry but 0, so both faults passed
+       every run.
+     - minor
+     - The parked-write case of ``evictions`` takes the owed entry as an
+       argument. For entry 1 the first eviction takes entry 0 alone, and for
+       entry 2 one allocation into a neighbouring set is offered back to
+       back with the second eviction. Eight rounds are added, and the run
+       checks the count of every slice at entries 0 to 2.
+     - bench run ``evictions`` (fails on either fault at entry 1 or 2)
+   * - R39
+     - The surviving mutant, bit 4 of ``snoop_index`` stuck at 0 at entry
+       13 of the snoop read port, changes no output. Entries 0 to 15 are
+       equivalent in the same way, and entries 16 to 23 are caught.
+     - minor
+     - None. The mutant stays a survivor of the slice's run (29 of 30).
+     - bench runs ``snoop_queue`` and ``line_waits`` (entries 16 to 23); the
+       two proofs above, not kept
+   * - R40
+     - Eviction-buffer entry 3 is never allocated. The slice raises
+       ``update_ready`` only while at most one entry is committed, and the
+       top's update router takes an update at best every third cycle. A fill
+       taken in cycle c is committed in cycle c + 2, and the ready that the
+       router uses in cycle c comes from the commitment count of cycle
+       c - 2, so at most one more fill is on its way when the port is seen
+       open, and at most three entries are committed. A round that offered
+       two neighbouring allocations just ahead of the second eviction had
+       the second eviction refused until the held evictions were answered.
+       The 49 flops of entry 3 serve no function, and an owed back-invalidate
+       at entry 3 cannot be tested.
+     - minor
+     - None in the frozen RTL. Raising the threshold to two committed entries
+       (``FILL_MARGIN`` of 2) would let a fourth entry fill from this top,
+       but would break the slice's port rule for a top that sends an update
+       every two cycles. It was not simulated.
+     - bench run ``evictions`` prints the count at entry 3 (0); a copy of the
+       RTL that prints every allocation of entry 3 printed none in the 12
+       runs
