@@ -1019,3 +1019,10 @@ No owed back-invalidate can reach entry 3 (R40).
      - bench run ``evictions`` prints the count at entry 3 (0); a copy of the
        RTL that prints every allocation of entry 3 printed none in the 12
        runs
+
+The mutant and coverage runs of both levels passed. The slice caught 29 of
+30 mutants over all modules (the survivor is R39's) and 20 of 20 in control
+logic, with 99.6% of lines and 99.1% of branches. The top caught 28 of 30
+and 20 of 20, with 99.8% of lines and 99.4% of branches. The 12 runs take
+4.9 s of simulation. We ran no gate-level simulation, and the workload ran
+on its default seed only.
