@@ -26,3 +26,42 @@ foreach inst $released {
 }
 puts "Supply pins: [llength $released] dont-touch cells connected, $left supply pins still on no net."
 if {$left} { error "$left supply pins of dont-touch cells are on no net after global_connect" }
+
+# SLIVER VIAS
+# Where a slice's M7 straps end at its edge and the core grid's M7 straps begin in the channel, the
+# core strap overlaps the M8 strap at the slice's edge by 30 nm, and pdngen drops a V7 array there
+# whose cuts stand out of that overlap (V7.AUX.1 at sign-off, top-route-10). The core strap meets
+# the next M8 strap in the channel in full, so a supply via whose cuts lie outside its own metal is
+# removed.
+set removed 0
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia]} continue
+      set via [$box getTechVia]
+      if {$via eq "NULL"} { set via [$box getBlockVia] }
+      set metals [dict create]
+      set cuts {}
+      foreach shape [$via getBoxes] {
+        set layer [$shape getTechLayer]
+        if {$layer eq "NULL"} continue
+        if {[$layer getType] eq "CUT"} { lappend cuts $shape } else { dict lappend metals [$layer getName] $shape }
+      }
+      set outside 0
+      foreach cut $cuts {
+        dict for {layer_name shapes} $metals {
+          set inside 0
+          foreach metal $shapes {
+            if {[$cut xMin] >= [$metal xMin] && [$cut xMax] <= [$metal xMax] &&
+                [$cut yMin] >= [$metal yMin] && [$cut yMax] <= [$metal yMax]} { set inside 1 }
+          }
+          if {!$inside} { set outside 1 }
+        }
+      }
+      if {!$outside} continue
+      odb::dbSBox_destroy $box
+      incr removed
+    }
+  }
+}
+puts "Sliver vias: $removed supply vias with cuts outside their metal removed."
