@@ -222,8 +222,9 @@ We check the BIST case from the same feed points. The BIST IR script
 (``make bist-ir``) runs every macro in BIST at once and feeds the top at the
 M9 points under each bump, with each slice drawing the BIST power that the
 slice's own run measured. It holds the top grid to its 2.0% share of the
-budget and each slice to 1.0% from its M6 pins. There is no BIST figure for
-the top yet, since no routed top has been measured.
+budget and each slice to 1.0% from its M6 pins. On the routed levels
+(slice-route-15 and top-route-10) the slice reads 1.035% on VDD and 1.171%
+on VSS, and the top 2.107% and 2.269%, both over their shares.
 
 Test
 ----

@@ -1442,8 +1442,7 @@ BIST. The slice is fed over its M6 supply pins. The top is fed at its bump
 feed points on M9, the points that sign-off's IR check takes, and each slice
 in it draws the BIST power that the slice's own run measured, entering at the
 top's vias onto its pins as the slice's own BIST solution spreads it. A feed point
-that lies on no M9 strap of its own rail fails the check. The top has no
-BIST figure until a routed top exists.
+that lies on no M9 strap of its own rail fails the check.
 
 The bumps sit on M9, each rail's bumps 50 um apart both ways, with the two
 rails alternating up each column 25 um apart, so that each rail has 35 bumps

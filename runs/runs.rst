@@ -820,7 +820,7 @@ core.
    * - slice-route-15
      - ``snoop_slice``
      - 5d74408
-     - the slice with held snoops and fragment chains, from synthesis to its views (3 threads); whole sign-off run with ``--record``, SIGNOFF PASS (28 passed), utilization 55.01%, BIST drop 1.035% and 1.171%
+     - the slice with held snoops and fragment chains, from synthesis to its views (3 threads); whole sign-off run with ``--record``, SIGNOFF PASS (28 passed), utilization 55.01%, BIST drop 1.035% and 1.171%; signed off again at 4b44681 with the bench's added eviction rounds (29 passed)
      - +11.7 (sign-off)
      - 0
      - +16.3 (sign-off)
@@ -830,13 +830,24 @@ core.
      - :doc:`closure`
    * - top-route-10
      - ``bowerbird``
-     - 8f8b99a
-     - the top from synthesis on slice-route-15's views (12 threads); placement -1.6 ps, tree -1.8 ps; route 0 violations, then setup -11.5 ps, hold -9.2 ps, 22 slews at the ECO stage's extraction; ECO route cut off; trial sign-off of the route passes routing and LVS, VSS drop 2.05%
-     - +14.5 (global route)
+     - 8f8b99a (flow and checks to b027781)
+     - the top from synthesis on slice-route-15's views (12 threads) through the ECO stage (333 hold buffers, 16 slew buffers, every signal net routed again) and the final stage; sign-off passes slack, clocks, IR on the new bumps, routing and LVS, DRC found 7 sliver V7 markers, removed at the final stage and signed off again
+     - +11.5 (sign-off)
      - 0
-     - +10.0
+     - +6.8 (sign-off)
      - 0 (26.08%)
-     - not run
+     - 0 (sign-off, 165 of 825 windows)
+     - 81,102
+     - :doc:`closure`
+   * - top-ir-1
+     - ``bowerbird``
+     - 4ff53ce
+     - the top's static drop with each slice's current at its pins, on top-route-10's route before the ECO stage, with three bump plans; decided the bump plan of 35 bumps a rail
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
      - 81,102
      - :doc:`closure`
    * - top-cts-gates-1

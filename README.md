@@ -12,18 +12,22 @@ writes the lines to the channel's memory controller. It runs on the channel's
 register files), egress, completions, the APB registers, memory BIST and the
 pass-through of the I/O stack's inbound channel.
 
-![Routed top, top-route-10](runs/bowerbird_route_10.png)
+![Routed top, top-route-10 after its ECO stage](runs/bowerbird_route_10_eco.png)
 
-The picture is the last routed top (run top-route-10, commit 8f8b99a, as
-the detailed router left it, before its ECO stage): the four slices stand in
-the corners, the east pair mirrored so that every slice's pins face the 90 um
-spine, and the nine write-buffer register files stand in two columns at
-mid-height of the spine.
+The picture is the routed top of run top-route-10 after its ECO stage
+(commit 8f8b99a's RTL): the four slices stand in the corners, the east pair
+mirrored so that every slice's pins face the 90 um spine, and the nine
+write-buffer register files stand in two columns at mid-height of the
+spine.
 
 ## Status
 
-The design is **not signed off**, and release 1.0 has not been made. No run
-of `make signoff` from a clean checkout has been recorded.
+Both levels pass sign-off on their own layouts (`SIGNOFF PASS`), but the
+design is **not released**: the message model has found a deadlock of the
+west response port that the RTL does not prevent (design review R38, below),
+so the RTL needs one more change, and two own checks (BIST drop, port
+budgets of one slice copy) miss. No run of `make signoff` from a clean
+checkout has been recorded, and release 1.0 has not been made.
 
 - The RTL has six fragment credits a slice with a 10-entry input queue and a
   head register (commits e077420 and fc2f711). A hit whose line has an
@@ -37,39 +41,44 @@ of `make signoff` from a clean checkout has been recorded.
   core is in reset (commit 4f0a6ea), so that an APB access that ends in a
   core reset carries the core's answer. The specification's "Floorplan"
   section lists every change made after the RTL freeze.
-- The slice, `snoop_slice`, is **signed off** on the current RTL
-  (`SIGNOFF PASS`, 28 passed, run slice-route-15 at commit 5d74408, 3
-  threads, recorded in `runs/signoff.csv`): setup +11.7 ps, hold +16.3 ps,
+- The slice, `snoop_slice`, is **signed off** on the current RTL and bench
+  (`SIGNOFF PASS`, 29 passed, layout slice-route-15 of commit 5d74408, 3
+  threads, sign-off run at 4b44681): setup +11.7 ps, hold +16.3 ps,
   port-register skew 10.7 of 50 ps, worst slew 305.3 of 320 ps, utilization
-  55.01%, IR drop 0.39%. Its drop with every macro in BIST (1.035% and
-  1.171% against 1.0%) is a miss of the project's own check.
+  55.01%, IR drop 0.39%, mutants 29 of 30, 99.6% of lines and 99.1% of
+  branches. Its drop with every macro in BIST (1.035% and 1.171% against
+  1.0%) is a miss of the project's own check.
+- The top, `bowerbird`, on the current RTL and slice-route-15's views
+  (top-route-10, 12 threads): global route at +14.5 ps, detailed route to 0
+  violations, then the ECO stage (333 hold buffers, 16 slew buffers, 16
+  cells sized, a second route of every signal net to 0 violations) at
+  setup +11.5 ps, hold +6.8 ps and no slew. Its sign-off run (recorded)
+  passed every check but DRC, with setup +11.5 ps, hold +6.8 ps, port-register skew
+  43.8 of 50 ps, worst slew 318.9 of 320 ps and IR drop 1.924% and 1.897%.
+  Its first run found 7 DRC markers of V7.AUX.1 at the slices' edges,
+  where pdngen put V7 arrays into a 30 nm overlap of M7 and M8. The final
+  stage now removes such vias (44 of them), and the run on that final
+  database is **`SIGNOFF PASS`** (29 passed, recorded in
+  `runs/signoff.csv`), with DRC clean in the 165 of 825 windows that the
+  deck reads.
+- The top's supply drop is judged by sign-off at the bumps and by the own
+  check `make top-ir`, which takes each slice's current at its pins as the
+  slice's own solution spreads it, since sign-off takes it at the centre of
+  each slice pin. With the old checkerboard of bumps the own check read
+  2.18% and 2.51% at the die's corners, so the bumps now alternate up each
+  column, 35 a rail (`make top-bumps`): 1.901% and 1.829%.
 - The ECO stage no longer writes a database after an extraction (commit
-  9b96c8e). With nothing to repair it copies the routed database on, which
-  kept all 52,023 router patches of a routed slice where the stage at
-  9909fe8 kept none (slice-eco-3). After a repair it routes every signal
-  net again. The earlier touched-nets mode, which slice-eco-2 and top-eco-8
-  ran, is at commit 9909fe8. `make eco-patches` checks a top's stage.
-- The top on the current RTL and slice-route-15's views (top-route-10, 12
-  threads) placed at -1.6 ps, ended its tree stage at -1.8 ps (hold -1.2 ps)
-  and its global route at setup +14.5 ps and hold +10.0 ps with no overflow
-  (26.08% of the resources, 920,484 um of wire). The detailed route ended at
-  0 violations, with setup -11.5 ps, hold -9.2 ps and 22 slews at the ECO
-  stage's extraction. The ECO stage's repair and second route were cut off,
-  so the top has no signed-off layout on this RTL. Sign-off of the route as
-  the router left it (a trial final stage) passes routing and LVS, which
-  shows the router's patches kept, and fails slack, slew and the VSS drop
-  (2.05%). The drop is taken at one node at each slice's centre, which we
-  read as a limit of sign-off's analysis (`signoff/pending`, a 'tool:' row);
-  no own check stands in for it yet.
-- The last routed and signed-off top, top-eco-8 (on slice-route-10's views,
-  before the six credits), passed setup, hold and the clocks and failed
-  routing, DRC and LVS at the router patches that its ECO stage dropped, the
-  supply drop at the bumps (2.45% on VDD and 2.75% on VSS against 2%) and two
-  slews. Its misses stand in `signoff/pending` until a routed top replaces
-  them.
+  9b96c8e), and after a repair it routes every signal net again; top-route-10
+  kept all 90,574 router patches of that route (`make eco-patches`). The
+  earlier touched-nets mode, which slice-eco-2 and top-eco-8 ran, is at
+  commit 9909fe8.
 
 Each level's flow runs on a thread count pinned in its own flow file (the
 slice on 3, the top on 12), since the detailed route's result depends on it.
+top-route-10's database was built before the bump points left the
+power-grid hook (which changes no database but the hook's hash), and its
+final stage was run again by `make top-final-trial` for the sliver vias; a
+clean build runs every stage on the current files.
 
 ### Targets
 
@@ -78,79 +87,71 @@ own check has measured stand in `signoff/pending`.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Fragment throughput (workload: writes of about 4 KB, every seventh request a write of 1 to 128 bytes, peers answering after 260 to 463 cycles, memory after 10 to 60) | at least 1,000 per 1,000 cycles, at most 64 snoops awaiting answers | 1,000 on the default seed; seeds 1 to 40 mean 999.98, lowest 999 (seed 2, a slice's fragment credits while a fill holds its issue); 65 beats behind a write awaiting a 300-cycle answer taken in 65 cycles (bench `line_waits`) | bench at 5d74408; `make workload-seeds` | met in simulation; sustained writes over regions written again while a write of them awaits answers not run; not yet in a routed top |
+| Fragment throughput (workload: writes of about 4 KB, every seventh request a write of 1 to 128 bytes, peers answering after 260 to 463 cycles, memory after 10 to 60) | at least 1,000 per 1,000 cycles, at most 64 snoops awaiting answers | 1,000 on the default seed; seeds 1 to 40 mean 999.98, lowest 999 (seed 2, a slice's fragment credits while a fill holds its issue); 65 beats behind a write awaiting a 300-cycle answer taken in 65 cycles (bench `line_waits`) | bench at 5d74408; `make workload-seeds` | met in simulation; sustained writes over regions written again while a write of them awaits answers not run |
 | No-snoop latency | at most 7 cycles | 6 cycles at every slice | `make latency` at 3d86e2d | met |
-| BIST over all 41 macros | at most 4,000 cycles | 2,565 cycles, all pass | bench bist at fc2f711 | met |
-| Setup at SS, 5% OCV, 30 ps uncertainty, slice | 0 ps | slice-route-15 +11.7 ps | sign-off run | slice signed off |
-| Setup at SS, top | 0 ps | top-eco-8 +8.3 ps (before the six credits); on the current RTL +14.5 ps at the global route (top-route-10), -101.2 ps on slice-route-14's views (top-grt-17) | sign-off of top-eco-8; flow reports of top-route-10 and top-grt-17 | open |
-| Hold at SS and FF | 0 ps | slice-route-15 +16.3 ps; top-eco-8 +2.4 ps at SS, +3.5 ps at FF | sign-off runs | slice signed off; top open |
-| Threshold voltage | SLVT at most 25% of cells | 0% (LVT only) | `make slvt-share` on slice-route-6 and top-route-2 | met on those runs |
-| Macro margin in `func` | at least 60 ps | slice 164.4 ps, top 107.6 ps | `make macro-margin` on slice-route-6 and top-route-2 | met on those runs |
-| Scan | at most 360 flops a chain, none crossing a slice | slice 16 chains of 326 or 327 flops planned (5,226), top 36 of 326 or 327; every chain flushed on slice-route-6 and top-route-2 | `make scan-shift` | not yet run on the current RTL |
+| BIST over all 41 macros | at most 4,000 cycles | 2,565 cycles, all pass | bench bist | met |
+| Setup at SS, 5% OCV, 30 ps uncertainty | 0 ps | slice-route-15 +11.7 ps; top-route-10 +11.5 ps | sign-off runs | met |
+| Hold at SS and FF | 0 ps | slice-route-15 +16.3 ps; top-route-10 +6.8 ps | sign-off runs | met |
+| Port-register skew | 50 ps | slice 10.7 ps; top 43.8 ps | sign-off `clocks` | met |
+| Threshold voltage | SLVT at most 25% of cells | 0% (LVT only) | `make slvt-share` on slice-route-15 and top-route-10 | met |
+| Macro margin in `func` | at least 60 ps | slice 173.3 ps, top 114.7 ps | `make macro-margin` on slice-route-15 and top-route-10 | met |
+| Scan | at most 360 flops a chain, none crossing a slice | 101 chains, at most 327 flops, every chain flushed with one capture | `make scan-shift` on slice-route-15 and top-route-10 | met |
 | Slice utilization, routed | 54% +/- 2 | 55.01% (slice-route-15) | `make slice-utilization` | met |
-| Static IR drop, workload | 1.0% in the slice, 2.0% in the top | slice 0.38% on VDD, 0.39% on VSS (slice-route-15); top 2.45% on VDD and 2.75% on VSS (top-eco-8, before the M7 straps over the slices) | sign-off `ir` | slice met; top open |
-| Static IR drop, every macro in BIST | as above | slice-route-15 1.035% on VDD and 1.171% on VSS; top fed at its bumps on a floorplanned copy with no standard cells 3.28% and 3.44% (not a routed result) | `make bist-ir` | open |
-| Die area (goal) | slice 14,114 um2, die 82,361 um2 | slice 14,113.4 um2; die 82,360.9 um2 | slice sign-off runs; top-route-2 | met |
-| Flat timing | 0 ps in every mode and corner | setup +0.57 ps, hold +2.43 ps at SS and +3.51 ps at FF in func, bist and shift | `make flat-timing` on top-eco-8 and slice-route-10 | met on those runs |
-| Slice port budgets | within the slice's budgets, slice side within 10 ps of the slice alone | 30 pins of `u_slice_nw` at SS off by 10.1 to 13.2 ps in hold, `rst_n` by 41.1 ps | `make port-budgets` on top-eco-8 and slice-route-10 | open |
+| Static IR drop, workload | 1.0% in the slice, 2.0% in the top | slice 0.38% and 0.39% (slice-route-15); top 1.924% and 1.897% (sign-off), 1.901% and 1.829% with each slice's current at its pins (`make top-ir`), top-route-10 | sign-off `ir`, `make top-ir` | met |
+| Static IR drop, every macro in BIST | as above | slice 1.035% and 1.171% (slice-route-15); top 2.107% and 2.269% (top-route-10) | `make bist-ir` | open |
+| Die area (goal) | slice 14,114 um2, die 82,361 um2 | slice 14,113.4 um2; die 82,360.9 um2 | sign-off runs | met |
+| Flat timing | 0 ps in every mode and corner | setup +11.51 ps, hold +15.85 ps at SS and +6.81 ps at FF in func, bist and shift | `make flat-timing` on slice-route-15 and top-route-10 | met |
+| Slice port budgets | within the slice's budgets, slice side within 10 ps of the slice alone | top-side budgets met; 20 input pins of `u_slice_nw` at SS off by up to 23.2 ps (`rst_n`) | `make port-budgets` on slice-route-15 and top-route-10 | open |
 | Control outputs after reset | never unknown | none unknown | `make reset-xcheck` at 4f0a6ea and 3d86e2d | met |
-| Mutants caught | 26 of 30, 14 of 20 in control logic | slice 29 and 20 (slice-route-15), top 28 and 20 (bench of 464b14b) | sign-off `mutants` | met |
-| Coverage | 90% of lines and branches | slice 99.6% and 98.2% (slice-route-15), top 99.8% and 98.9% (bench of 464b14b) | sign-off `coverage` | met |
-| Slice size | 23,000 cells planned | 29,770 cells at synthesis | slice-route-15 sign-off run (size check passes against the locked 46,000) | over the plan |
-| Top size | 18,000 cells planned | 38,551 cells at synthesis | top-route-10 (locked limit 36,000, judged by sign-off's size check, which the top has not yet run on this RTL) | over the plan |
+| Mutants caught | 26 of 30, 14 of 20 in control logic | slice 29 and 20, top 28 and 20 | sign-off `mutants` | met |
+| Coverage | 90% of lines and branches | slice 99.6% and 99.1%, top 99.8% and 99.4% | sign-off `coverage` | met |
+| Slice size | 23,000 cells planned | 29,770 cells at synthesis | slice sign-off (size check passes against the locked 46,000) | over the plan |
+| Top size | 18,000 cells planned | 38,538 cells at synthesis, 36,203 judged | top-route-10 sign-off (size check passes against the locked limit) | over the plan |
 
 Figures of the SRAM macros' power rest on typical-only models and the
 specification's estimates, so every power and IR figure is an estimate.
 
 ### Open
 
-- the top's ECO stage, final stage and whole sign-off on the current RTL
-  (top-route-10's route needs its repair: setup -11.5 ps, hold -9.2 ps, 22
-  slews), and DRC of a routed top since the ECO stage's mend;
-- an own check of the top's supply drop with each slice's current spread
-  over its supply pins, to stand in for sign-off's one-node model;
+- the design fault R38 of the design review: an eviction that a sharer's
+  owned fill has passed can take a merge line with the new owner's dirty
+  answer while its stale target's clean answer waits, and four such
+  evictions stop the west response port for good. The message model finds
+  it (run `messages_dirty_back_answer_first`), and its passing run takes
+  such a dirty answer last. No bench case reproduces it yet and the RTL has
+  no mend, so both levels need a new layout or an ECO after the mend;
+- DRC of the top reads 165 of its 825 windows in each sign-off run; the
+  other windows have not been read since the sliver vias were removed, and
+  the own checks on top-route-10 ran on its final database before that
+  removal and not again;
+- the BIST drop of the slice (1.035% and 1.171%) and of the top (2.107% and
+  2.269%), each over its share, though each worst node lies where the
+  other level's drop is small;
+- the port budgets of `u_slice_nw`, whose slice-side timing in the top
+  differs from the slice alone by up to 23.2 ps at `rst_n`;
 - the top's placement, which swings with small changes of its input. On
-  slice-route-14's views (slice-route-13's RTL) its global route ended at
-  -101.2 ps on the south port's command register, behind egress's lookup of
-  the request's first line across the spine (top-grt-17); on
-  slice-route-15's views the same flow reached +14.5 ps (top-route-10).
-  Moving that lookup one stage earlier made it far worse (-408.2 ps at
-  placement, top-place-18) and was taken back. The lookup and the
-  combinational ready outputs (`mesh_req_ready`, `tracker_update_ready`,
-  whose cones start at `rst_n` on the south edge) stay the top's fragile
-  paths;
-- the supply drop at the bumps (2.45% and 2.75% on top-eco-8) and with
-  every macro in BIST. The BIST case on a floorplanned top fed at every M9
-  strap reads 1.87% and 1.60%, and fed at the bumps 3.28% and 3.44%, so most
-  of the drop lies in the mesh between the bumps. The worst node of the BIST
-  case lies at a slice's centre, and sign-off's worst on top-eco-8 on the
-  east slices' centre line (x = 269.2 um), which suggests that both take a
-  slice's current at one point rather than over its M6 supply pins; this is
-  to be read from sign-off's own voltage table on a routed top;
-- the BIST drop of the slice (1.035% and 1.171% on slice-route-15);
-- the port budgets of `u_slice_nw` (hold 10.1 to 13.2 ps off the slice
-  alone) on top-eco-8, not run again;
+  slice-route-14's views its global route ended at -101.2 ps behind
+  egress's lookup of the request's first line across the spine
+  (top-grt-17), and on slice-route-15's views the same flow reached
+  +14.5 ps (top-route-10). The lookup and the combinational ready outputs
+  (`mesh_req_ready`, `tracker_update_ready`) stay the top's fragile paths,
+  and the worst slew (318.9 of 320 ps) has little room;
 - `credits_owed` in the input queue is 3 bits wide whatever the credit
   count (design review R27; harmless at 6), and a comment in the lookup
   still says that the head's kind is read from the queue's entries;
-- an eviction that a sharer's owned fill has passed can take a merge line
-  with the new owner's dirty answer while its stale target's clean answer
-  waits, and four such evictions stop the west response port (design
-  review R38). The message model finds this deadlock, and its passing run
-  takes that dirty answer last;
+- eviction-buffer entry 3 is never allocated from this top (design review
+  R41), so its 49 flops serve nothing and its owed back-invalidate is not
+  tested;
 - a core reset shorter than 40 ns during an APB access to a core register
   can let the core serve the access twice (design review R37); the
   interface asks the chip for the longer reset instead;
-- the bench owes back-invalidates only at eviction entry 0, so two branch
-  arms of the eviction buffer's held snoops are not reached;
 - mutant survivors. At the top, the core reset synchronizer's input stuck
   at 1 in the BIST engine's `compare` and in the acknowledge unit's
   `ack_valid`: by reading, both registers are cleared or unused for at
   least two reset edges, so no input tells them apart, but sign-off did not
   prove them equivalent. In the slice, the fragment queue's snoop-index
-  compare with bit 4 stuck at 0; the report does not name the entry, which
-  matters because for entries 0 to 7 the twin index (16 to 23) is a real
-  entry and the bench has no case with both waiting;
+  compare with bit 4 stuck at 0 at entry 13, which changes no output by a
+  SAT and a k-induction proof that are not kept (design review R40);
 - the sustained workload of 256-byte to 4 KB writes over regions written
   again while a write of them awaits answers, which read 986 to 996
   fragments per 1,000 cycles before commit 3d86e2d, has not been run again;
@@ -187,7 +188,8 @@ protocol models.
 | `make slice-eco-trial` | the ECO script on a copy of the routed slice, with margins above the flow's so that it repairs (a trial, not part of the slice's stages) |
 | `make reset-xcheck`, `make latency` | the four-state reset check and the no-snoop latency script |
 | `make scan-shift`, `make slvt-share`, `make macro-margin`, `make ownership-map` | scan flush through every chain with one capture under the scan-enable assertion, SLVT share, macro margin, and the BIST and chain ownership map, which must match the netlists' flops, chains and 41 macros |
-| `make bist-ir` | static IR drop with every macro in BIST at once, on each level's final database, the top fed at its bump points |
+| `make bist-ir` | static IR drop with every macro in BIST at once, on each level's final database, the top fed at its bump points with each slice's current at its pins |
+| `make top-ir`, `make top-bumps` | the top's static drop at sign-off's power with each slice's current at its pins (stands in for sign-off's model of a slice's current), and the bump feed points for sign-off's settings |
 | `make eco-patches` | the router patches of the top's ECO stage result against its source or its own route |
 | `make handoff`, `make pin-order` | the hand-off views of both levels with their manifest (`build/handoff`), and the pin order per edge, checked against each routed database |
 | `make flat-timing`, `make port-budgets` | flat timing across both levels in all modes and corners, and the slice port budgets against the top |
