@@ -121,9 +121,9 @@ specification's estimates, so every power and IR figure is an estimate.
   such a dirty answer last. No bench case reproduces it yet and the RTL has
   no mend, so both levels need a new layout or an ECO after the mend;
 - DRC of the top reads 165 of its 825 windows in each sign-off run; the
-  other windows have not been read since the sliver vias were removed, and
-  the own checks on top-route-10 ran on its final database before that
-  removal and not again;
+  other windows have not been read since the sliver vias were removed. Of
+  the own checks on top-route-10, only `top-ir` and `bist-ir` ran again
+  after that removal (same figures);
 - the BIST drop of the slice (1.035% and 1.171%) and of the top (2.107% and
   2.269%), each over its share, though each worst node lies where the
   other level's drop is small;
