@@ -937,9 +937,9 @@ the top's response unit, and "Bowerbird-HA specification" (sections
 
 With the merge line in place the model found R38, which the owed snoops do
 not cover, because the dirty and the clean answer belong to one eviction. The
-passing run takes a dirty answer to a back-invalidate only after the
-eviction's other answers, and the run ``messages_dirty_back_answer_first``
-drops that order and must deadlock.
+passing run writes an eviction's dirty line south as soon as it is in, as
+egress now does, and the run ``messages_dirty_back_answer_first`` turns that
+off and must deadlock.
 
 In these cases no fault was found:
 
@@ -980,12 +980,14 @@ In these cases no fault was found:
        each slice, hold all four merge lines, ``snoop_rsp_ready`` stays low
        and the clean answers are never taken.
      - serious
-     - None in the RTL. An eviction could send its dirty line to egress as
-       soon as the dirty answer is in, since its other targets can only
-       answer clean, or the update router could hold a fill of a line that
-       has an eviction in its slice. Neither has been tried.
-     - message model, run ``messages_dirty_back_answer_first`` (must
-       fail); no bench case
+     - Egress writes a dirty answer to a back-invalidate south as soon as
+       it is in the merge buffer, after the preferred slice and ahead of the
+       others. The eviction's result carries no data, needs no south credit
+       and leaves egress only once its line has gone, and it then frees the
+       eviction and its live-line entry.
+     - message model, runs ``messages`` and
+       ``messages_dirty_back_answer_first`` (must fail); bench run
+       ``line_waits`` (eviction with a dirty and a stale target)
 
 ``make model`` passed its six checks and found all twenty-two expected
 counterexamples in 16 minutes 8 seconds, one run at a time on two threads

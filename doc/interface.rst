@@ -277,8 +277,11 @@ whose writes have not yet appeared at the south port. With three lines held
 it is high in every other cycle, since no response can have been taken in a
 cycle in which it was low. It cannot look at the
 header on offer, so clean responses wait in that state too. Dirty
-lines leave the merge buffer only toward the south port, so a response can
-wait for south credits, never for ingress, updates or another response.
+lines leave the merge buffer only toward the south port. A dirty answer to an
+invalidate completes its write, and a dirty answer to a back-invalidate is
+written south as soon as it is in, even while other targets of the eviction
+have not answered. A response can therefore wait for south credits, never
+for ingress, updates or another response.
 
 Memory writes
 -------------
@@ -366,18 +369,18 @@ beat can reach the filter first while that beat waits in the ingress register
 for a slice credit, so victims follow the order of arrival at the slice.
 
 Once an update has waited 16 cycles with its slice able to take it, the block
-takes at most one more beat of a line with the same partial tag. It holds
-every later such beat in its ingress register, which also stops the mesh
-port, until the update is taken. A beat held there no longer holds the update
-back.
-The update is then applied to the filter ahead of that beat, although the beat
-was taken first at the port, so the beat's lookup snoops the socket that is
+keeps every later beat of a line with the same partial tag away from the
+filter until the update is taken. It parks up to two such beats, and the mesh
+port goes on taking other beats meanwhile. A third such beat waits in the
+ingress register, which stops the mesh port until the update is taken. A
+parked or held beat does not hold the update back.
+The update is then applied to the filter ahead of those beats, although they
+were taken first at the port, so their lookups snoop the socket that is
 about to receive the fill. By the peer rule the socket gives up the line and
-discards the fill, which was read before the write. An update therefore waits
+discards the fill, which was read before the writes. An update therefore waits
 no longer than 16 cycles plus the time the writes that passed the ingress
-register before it, and the one beat taken after the 16 cycles, take to go
-south, and the time the peers take to answer its slice's back-invalidates
-while the slice is short of eviction entries.
+register before it take to go south, and the time the peers take to answer
+its slice's back-invalidates while the slice is short of eviction entries.
 
 .. list-table:: Filter entry after an update from socket ``s``
    :header-rows: 1
@@ -557,9 +560,9 @@ Where requests meet
      - The update is held until the write has gone south and, once the
        eviction's back-invalidate has been sent, until the eviction has
        finished, then taken. An update offered while the back-invalidate has
-       not yet been sent is taken. After 16 cycles of waiting, one more beat
-       of its partial tag is taken, and every later one is held in the ingress
-       register and ordered after the update.
+       not yet been sent is taken. After 16 cycles of waiting, every later
+       beat of its partial tag is parked (two at most, then held in the
+       ingress register) and ordered after the update.
    * - Fill while two or more eviction entries of its slice are in use
      - The fill, and every update offered after it, is held at the east port
        until the peers have answered enough back-invalidates. Beats are not
@@ -575,8 +578,9 @@ Where requests meet
        all its responses.
    * - Noncoherent write of a line whose eviction awaits its responses, then
        a second eviction of that line
-     - Memory receives the first eviction's dirty line, the write and the
-       second eviction's dirty line in that order.
+     - Memory receives the first eviction's dirty line before the write. The
+       second eviction's dirty line can reach memory before or after the
+       write.
    * - Update taken, then a beat of the same line
      - The beat's lookup sees the update's entry.
    * - Update and a beat of its line taken on the same edge

@@ -679,10 +679,14 @@ as its result leaves, and is done only when none is left and every socket it
 snooped has answered. The same-set stall (below) makes sure the older
 fragment is in the queue before the younger one's lookup, and the lookup
 drops the older one from what it carries if that one retires meanwhile. The
-slice's results and eviction writebacks leave through its own egress queue in
-that order, so memory receives the writes to one line in the order their
-beats were taken, and an eviction's writeback before the write that followed
-it, coherent or not. Writes to different lines reach memory in any order.
+slice's results leave through its own egress queue in that order, so memory
+receives the writes to one line in the order their beats were taken. An
+eviction's writeback leaves from the merge buffer as soon as its dirty answer
+is in, and the eviction's result follows it, so memory receives the writeback
+before any write that followed the eviction, coherent or not. A second
+eviction of a line can write back before a noncoherent write that waits
+behind the first eviction (R42 in "Bowerbird-HA design review"). Writes to
+different lines reach memory in any order.
 
 A fragment that hits while something of its line is ahead of it clears the
 entry at once, but its snoop is held back until nothing of its line is left
@@ -737,19 +741,27 @@ the update's partial tag is in the west port register, because its live-line
 entry is set in that cycle, after the registered compare was made. An update taken before a beat reaches the slice no later than
 that beat, and the slice applies them in arrival order.
 
-Once an update has waited 16 cycles while its slice was ready, one more beat
-whose line has the update's partial tag is taken. Every later such beat is
-held in the ingress register, which also stops the mesh port, and the update
-is ordered ahead of it. Repeated writes to one line therefore cannot hold
-updates off for ever. Cycles in which the slice is not ready do not count, so
-that a fill waiting for eviction room does not hold the next beat of its own
-line. The one beat let through matters because an update that waits that
-long is mostly a fill retried after a snoop, waiting for the write that
-snooped it to finish its peer round trip. A beat held at that point stopped
-the mesh port for the rest of that round trip. The held beat's lookup then sees
-the update's entry and snoops the socket about to receive the fill, which by
-the peer rule gives the line up and discards the fill ("Bowerbird-HA
-interfaces", section "Read-tracker updates").
+Once an update has waited 16 cycles while its slice was ready, it starves.
+The splitter then parks every beat whose line has the update's partial tag,
+and every beat with the partial tag of a beat already parked. A parked beat
+takes its slot, write-buffer line, live-line entry and request as any beat
+does, so the mesh port goes on with the beats behind it, but its fragment
+stays in one of two park registers. While the update starves, the live-line
+compare leaves out the parked slots, and a parked fragment of the update's
+partial tag is not sent. The update therefore waits only for the writes that
+were sent to the slices before it starved, and once it is taken the parked
+fragments follow it, oldest first, with priority over the ingress register.
+With both park registers full, a third such beat waits in the ingress
+register, which stops the mesh port until the update is taken. Repeated
+writes to one line therefore cannot hold updates off for ever. Cycles in
+which the slice is not ready do not count, so that a fill waiting for
+eviction room does not hold the beats of its own line. An update that waits
+this long is mostly a fill retried after a snoop, waiting for the write that
+snooped it to finish its peer round trip, and the park registers keep the
+mesh port open for that time. A parked beat's lookup sees the update's entry
+and snoops the socket about to receive the fill, which by the peer rule gives
+the line up and discards the fill ("Bowerbird-HA interfaces", section
+"Read-tracker updates").
 
 **Peer rule.** A socket answers every snoop at once, even with a fill of the
 line outstanding, keeps no copy, discards the fill when it arrives and asks
@@ -773,15 +785,21 @@ it accepts after the write's transfer, which keeps that early release safe
 ("Bowerbird-HA interfaces", section "Memory writes").
 
 **Responses cannot deadlock.** Only an owned line, which has one holder, can
-answer dirty. A snoop leaves only for an entry with nothing of its line ahead
-in the slice, so a dirty answer completes its entry, which is then done and
-retires through the result port to egress. An eviction that a sharer's owned
-fill has passed is the exception, because its stale target can still owe a
-clean answer after the dirty one (R38 in "Bowerbird-HA design review"). A
-response, clean or dirty, waits only while fewer than two merge lines are
-free, and only egress drains the merge buffer, so it waits for south credits
-at most. No response waits for
-ingress, for an update or for another response.
+answer dirty. An invalidate leaves only for an entry with nothing of its line
+ahead in the slice, and its targets are exact, because the live-line table
+holds every fill of the line while the write is live. A dirty answer to an
+invalidate therefore completes its entry, which is then done and retires
+through the result port to egress. A back-invalidate's targets can be stale,
+because a sharer's owned fill can pass the eviction before the
+back-invalidate is sent, so a dirty answer to it can arrive while another
+target still owes a clean one. Egress therefore writes a dirty answer to a
+back-invalidate south as soon as it is in the merge buffer, with only the
+preferred slice ahead of it, and the eviction's own result, which frees the
+eviction, leaves egress only once that line has gone. No merge line is then
+held by an owner that waits for another answer. A response, clean or dirty,
+waits only while fewer than two merge lines are free, and only egress drains
+the merge buffer, so it waits for south credits at most. No response waits
+for ingress, for an update or for another response.
 
 **BIST start.** The filter is erased without invalidating any holder, so a
 start is accepted only while no fill or drop update has been taken since the
@@ -816,8 +834,10 @@ to its transfer south, and an eviction from the top's sight of its
 back-invalidate to its end. The update router takes an update only while the
 slice has an eviction entry for it besides those promised to fills already
 taken. A fragment of a line under eviction parks behind the eviction, and an
-update passes it. While an update waits, a beat of its line may be held in
-the ingress register, and the update is then taken ahead of it.
+update passes it. While an update waits, a beat of its line may be held
+before the slice, and the update is then taken ahead of it. An eviction's
+dirty line is written south as soon as it is in, and the eviction ends once
+it has all its answers and that write has gone.
 
 The slice's waits behind a line are those of "Ordering and hazards". A
 fragment behind an older fragment of its line takes a fragment-queue entry at
@@ -1253,9 +1273,9 @@ round trips of 260 to 460 cycles. With fills admitted only with eviction room
 and such fragments parked behind their eviction, the rate was 993. Egress
 then served the slices in turn, so the results that a run of snoop hits had
 held back drained no faster from the slice with the most hits, which reached
-its fragment limit. Egress now serves that slice first, and one beat passes
-the starvation hold, which gave 999 on the default seed and 998.4 on average
-over 40 seeds. Every stall cycle left after that was for want of a fragment
+its fragment limit. Egress now serves that slice first, and the beats of a
+starving update's line are parked beside the mesh port rather than held in
+it. Every stall cycle left after that was for want of a fragment
 credit, and the credits are sized below. The depth of 24 costs 3,944 cells a
 slice over a depth of 16.
 

@@ -135,19 +135,21 @@ messages_snoop_ignores_line_MODEL := messages
 messages_snoop_ignores_line_EDIT := -e 's/SNOOP_WAITS_FOR_LINE: true/SNOOP_WAITS_FOR_LINE: false/'
 messages_snoop_ignores_line_EXPECT := deadlock
 
-# The same with the hits' snoops held and only the second back-invalidate of
+# The same with the hits' snoops held, the writeback at once turned off, and
+# only the second back-invalidate of
 # a line sent at once. Its dirty answer takes the merge line while the first
 # eviction still waits for an answer.
 messages_back_invalidate_ignores_line_MODEL := messages
 messages_back_invalidate_ignores_line_EDIT := \
-  -e 's/evictions\[e\].owed := SNOOP_WAITS_FOR_LINE & FollowsAny(follows);/evictions[e].owed := false;/'
+  -e 's/evictions\[e\].owed := SNOOP_WAITS_FOR_LINE & FollowsAny(follows);/evictions[e].owed := false;/' \
+  -e 's/EVICTION_WRITES_BACK_AT_ONCE: true/EVICTION_WRITES_BACK_AT_ONCE: false/'
 messages_back_invalidate_ignores_line_EXPECT := deadlock
 
-# An eviction with a dirty target and a stale one holds the merge line with
-# its dirty answer while the stale target's answer waits. The design has this
-# deadlock, so the passing run keeps the dirty answer last.
+# Without the writeback at once, an eviction with a dirty target and a stale
+# one holds the merge line with its dirty answer while the stale target's
+# answer waits.
 messages_dirty_back_answer_first_MODEL := messages
-messages_dirty_back_answer_first_EDIT := -e 's/DIRTY_BACK_ANSWER_LAST: true/DIRTY_BACK_ANSWER_LAST: false/'
+messages_dirty_back_answer_first_EDIT := -e 's/EVICTION_WRITES_BACK_AT_ONCE: true/EVICTION_WRITES_BACK_AT_ONCE: false/'
 messages_dirty_back_answer_first_EXPECT := deadlock
 
 pipeline_noncoherent_passes_fill_MODEL := pipeline

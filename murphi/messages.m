@@ -23,12 +23,11 @@ const
   STARVED_UPDATE_HOLDS_BEATS: true;
   SNOOP_WAITS_FOR_LINE: true;
 
-  -- ORDER OF ANSWERS
   -- An eviction can have a dirty target and a stale one, when a sharer's
-  -- owned fill passed it. If the dirty answer comes first, the eviction holds
-  -- the merge line while its other answer waits for that line, which the
-  -- design does not prevent. The passing runs take the dirty answer last.
-  DIRTY_BACK_ANSWER_LAST: true;
+  -- owned fill passed it, and the dirty answer can come first. Its line is
+  -- written south at once and does not hold the merge line while the stale
+  -- target's answer waits for one.
+  EVICTION_WRITES_BACK_AT_ONCE: true;
 
 type
   Socket: scalarset(SOCKET_COUNT);
@@ -143,7 +142,8 @@ type
     waiting: SocketSet;
     follows: EvictionSet;         -- older evictions of its line
     owed: boolean;                -- back-invalidate held until they have left
-    dirty: boolean;
+    dirty: boolean;               -- a dirty answer came in
+    written: boolean;             -- and its line has gone south
     data: Version;
   end;
 
@@ -234,7 +234,7 @@ function DirtyCopy(l: Line): boolean;
 begin
   return (exists s: Socket do cache[s][l].dirty end)
        | (exists r: RequestIndex do RequestLive(r, l) & requests[r].merged end)
-       | (exists e: EvictionIndex do EvictionLive(e, l) & evictions[e].dirty end);
+       | (exists e: EvictionIndex do EvictionLive(e, l) & evictions[e].dirty & !evictions[e].written end);
 end;
 
 -- The line as the controller will hold it once its posted writes retire
@@ -318,7 +318,7 @@ begin
     end;
   end;
   for e: EvictionIndex do
-    if EvictionLive(e, l) & evictions[e].dirty then
+    if EvictionLive(e, l) & evictions[e].dirty & !evictions[e].written then
       evictions[e].data := STALE;
     end;
   end;
@@ -586,7 +586,7 @@ begin
     end;
   end;
   for e: EvictionIndex do
-    if evictions[e].stage != EVICTION_FREE & evictions[e].dirty then
+    if evictions[e].stage != EVICTION_FREE & evictions[e].dirty & !evictions[e].written then
       count := count + 1;
     end;
   end;
@@ -823,14 +823,23 @@ begin
   if item.writeback then
     e := item.eviction;
     l := evictions[e].line;
-    if evictions[e].stage != EVICTION_WRITEBACK then
-      error "writeback of an eviction in an unexpected stage";
+    if evictions[e].stage = EVICTION_FREE | !evictions[e].dirty | evictions[e].written then
+      error "writeback of an eviction without a dirty line";
     end;
     cover "an eviction writes back dirty data" true;
+    cover "an eviction writes back before its other answers" !Empty(evictions[e].waiting);
     assert evictions[e].data = NEWEST "eviction writes back stale data";
     Post(l, evictions[e].data);
-    undefine evictions[e];
-    evictions[e].stage := EVICTION_FREE;
+    if EVICTION_WRITES_BACK_AT_ONCE then
+      evictions[e].written := true;
+      undefine evictions[e].data;
+    else
+      if evictions[e].stage != EVICTION_WRITEBACK then
+        error "writeback of an eviction in an unexpected stage";
+      end;
+      undefine evictions[e];
+      evictions[e].stage := EVICTION_FREE;
+    end;
     return;
   end;
 
@@ -948,6 +957,8 @@ begin
   end;
 end;
 
+-- A dirty eviction's result goes to egress, where the later writes of its
+-- line queue behind it.
 procedure RetireEviction(e: EvictionIndex);
 begin
   if evictions[e].dirty then
@@ -1081,9 +1092,7 @@ end;
 
 ruleset s: Socket; e: EvictionIndex do
   rule "socket answers a back-invalidate"
-    back_snoop_channel[s][e].valid & MergeLinesHeld() < MERGE_LINES &
-    !(DIRTY_BACK_ANSWER_LAST & cache[s][back_snoop_channel[s][e].line].dirty &
-      exists t: Socket do t != s & evictions[e].waiting[t] end)
+    back_snoop_channel[s][e].valid & MergeLinesHeld() < MERGE_LINES
   ==>
   var l: Line;
   var response: Response;
@@ -1358,6 +1367,7 @@ begin
         evictions[e].follows := follows;
         evictions[e].owed := SNOOP_WAITS_FOR_LINE & FollowsAny(follows);
         evictions[e].dirty := false;
+        evictions[e].written := false;
         PushOrder(EvictionItem(e));
         if !evictions[e].owed then
           SendBackInvalidate(e);
@@ -1440,8 +1450,21 @@ end;
 
 -- EGRESS
 
+-- With the writeback at once, an eviction's result only frees the eviction,
+-- once its line has gone south, and needs no credit.
+function EgressHeadReady(): boolean;
+begin
+  if egress_count = 0 then
+    return false;
+  elsif EVICTION_WRITES_BACK_AT_ONCE & egress[0].writeback then
+    return evictions[egress[0].eviction].written;
+  else
+    return Credit();
+  end;
+end;
+
 rule "egress writes south"
-  egress_count > 0 & Credit()
+  EgressHeadReady()
 ==>
 var item: WriteItem;
 begin
@@ -1454,7 +1477,22 @@ begin
     end;
   end;
   egress_count := egress_count - 1;
-  WriteSouth(item);
+  if EVICTION_WRITES_BACK_AT_ONCE & item.writeback then
+    undefine evictions[item.eviction];
+    evictions[item.eviction].stage := EVICTION_FREE;
+  else
+    WriteSouth(item);
+  end;
+end;
+
+ruleset e: EvictionIndex do
+  rule "egress writes an eviction's dirty line south"
+    EVICTION_WRITES_BACK_AT_ONCE & evictions[e].stage != EVICTION_FREE & evictions[e].dirty &
+    !evictions[e].written & Credit()
+  ==>
+  begin
+    WriteSouth(EvictionItem(e));
+  end;
 end;
 
 -- MEMORY CONTROLLER
@@ -1591,7 +1629,7 @@ begin
        | (exists r: RequestIndex do
             RequestLive(r, l) & requests[r].merged & requests[r].merge_data = NEWEST end)
        | (exists e: EvictionIndex do
-            EvictionLive(e, l) & evictions[e].dirty & evictions[e].data = NEWEST end);
+            EvictionLive(e, l) & evictions[e].dirty & !evictions[e].written & evictions[e].data = NEWEST end);
 end;
 
 invariant "memory and the dirty copies keep the newest data"

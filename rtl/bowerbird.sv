@@ -134,6 +134,10 @@ module bowerbird
 
   // UPDATES
   logic                                  starving;
+  logic                                  beat_capture;
+  logic [PARTIAL_TAG_BITS-1:0]           beat_next_tag;
+  logic [1:0]                            parked_valid;
+  logic [1:0][6:0]                       parked_slot;
   logic [SLICES-1:0]                     slice_update_ready;
   logic [SLICES-1:0]                     update_valid;
   logic [1:0]                            update_kind;
@@ -272,6 +276,8 @@ module bowerbird
     .beat_tag             (beat_tag),
     .beat_data            (beat_data),
     .beat_byte_enable     (beat_byte_enable),
+    .beat_capture         (beat_capture),
+    .beat_next_tag        (beat_next_tag),
     .beat_issue           (beat_issue)
   );
 
@@ -302,6 +308,8 @@ module bowerbird
     .send              (send),
     .starving          (starving),
     .starving_tag      (compare_tag),
+    .parked_valid      (parked_valid),
+    .parked_slot       (parked_slot),
     .frag_valid        (frag_valid),
     .frag_coherent     (frag_coherent),
     .frag_line         (frag_line),
@@ -360,6 +368,8 @@ module bowerbird
     .eviction_clear        (eviction_clear),
     .eviction_clear_index  (eviction_clear_index),
     .compare_tag           (compare_tag),
+    .hidden_valid          (parked_valid & {2{starving}}),
+    .hidden_slot           (parked_slot),
     .match                 (table_match),
     .slot_lookup_index     (slot_lookup_index),
     .slot_lookup_tag       (slot_lookup_tag),
@@ -421,8 +431,9 @@ module bowerbird
     .compare_tag          (compare_tag),
     .table_match          (table_match),
     .beat_valid           (beat_valid),
-    .beat_issue           (beat_issue),
     .beat_tag             (beat_line[PARTIAL_TAG_BITS-1:0]),
+    .beat_capture         (beat_capture),
+    .beat_next_tag        (beat_next_tag),
     .eviction_sent        (snoop_valid && snoop_data[42]),
     .eviction_sent_tag    (snoop_data[PARTIAL_TAG_BITS-1:0]),
     .starving             (starving),

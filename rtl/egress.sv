@@ -1,4 +1,4 @@
-// South write port with one result queue per slice and the dirty-line merge on the read side.
+// South write port with one result queue per slice, the dirty-line merge on the read side and eviction writebacks.
 module egress
   import bowerbird_pkg::*;
 (
@@ -67,12 +67,24 @@ module egress
   logic [SLICES-1:0][POINTER_BITS:0]      fill;
   result_entry_t [SLICES-1:0]             arriving;
   result_entry_t [SLICES-1:0]             head;
-  logic [SLICES-1:0]                      need_credit;
+  logic [SLICES-1:0]                      releasable;      // head is an eviction whose line has gone
+  logic [SLICES-1:0]                      release_head;
+  logic [SLICES-1:0]                      pop;
+  logic                                   release_valid;
+  logic [3:0]                             release_index;
+  logic [SLICES-1:0]                      writeback_pending;   // the head eviction's dirty line is still held
   logic [SLICES-1:0]                      eligible;
   logic [SLICES-1:0]                      grant;
   logic [1:0]                             last;
   logic [1:0]                             chosen;
   logic                                   send;
+
+  logic [MERGE_LINES-1:0]                 writeback_busy;      // line granted and not yet released
+  logic [MERGE_LINES-1:0]                 writeback_ready;
+  logic [1:0]                             writeback_line;
+  logic                                   writeback_grant;
+  result_entry_t                          writeback_entry;
+  logic [1:0]                             writeback_slice;
   logic [4:0]                             credits;
   logic [4:0]                             credits_next;
   logic                                   credit_held;     // credits != 0, registered
@@ -103,12 +115,13 @@ module egress
 
   // RESULT QUEUES
   // Each queue holds every fragment its slice may have outstanding plus the slice's evictions, so a result
-  // always finds room. A clean eviction writes nothing, so it leaves without a credit. The pointers wrap
-  // at DEPTH, which need not be a power of two.
+  // always finds room. An eviction's result writes nothing, so it leaves without a credit, because a dirty
+  // answer to a back-invalidate is written south from the merge buffer as soon as it is in (WRITEBACKS).
+  // The pointers wrap at DEPTH, which need not be a power of two.
   for (genvar slice = 0; slice < SLICES; slice++) begin : slice_queue
     result_entry_t after_head;
     assign arriving[slice].eviction = result_eviction[slice];
-    assign arriving[slice].dirty = result_dirty[slice];
+    assign arriving[slice].dirty = result_dirty[slice] && !result_eviction[slice];
     assign arriving[slice].id = result_eviction[slice] ? {5'd0, eviction_map[slice][result_index[slice]]} : result_slot[slice];
 
     for (genvar entry = 0; entry < DEPTH; entry++) begin : queue_entry
@@ -136,9 +149,9 @@ module egress
       end else begin
         if (result_valid[slice])
           write_pointer[slice] <= write_pointer[slice] == POINTER_BITS'(DEPTH - 1) ? '0 : write_pointer[slice] + 1'b1;
-        if (grant[slice])
+        if (pop[slice])
           next_pointer[slice] <= next_pointer[slice] == POINTER_BITS'(DEPTH - 1) ? '0 : next_pointer[slice] + 1'b1;
-        fill[slice] <= fill[slice] + (POINTER_BITS + 1)'(result_valid[slice]) - (POINTER_BITS + 1)'(grant[slice]);
+        fill[slice] <= fill[slice] + (POINTER_BITS + 1)'(result_valid[slice]) - (POINTER_BITS + 1)'(pop[slice]);
       end
     end
 
@@ -150,18 +163,81 @@ module egress
                       : queue[slice][next_pointer[slice]];
 
     always_ff @(posedge clk) begin
-      if (grant[slice])
+      if (pop[slice])
         head[slice] <= after_head;
       else if (fill[slice] == '0 && result_valid[slice])
         head[slice] <= arriving[slice];
     end
 
-    assign need_credit[slice] = !head[slice].eviction || head[slice].dirty;
-    assign eligible[slice] = fill[slice] != '0 && (!need_credit[slice] || credit_held);
-    assign fragment_retired[slice] = grant[slice] && !head[slice].eviction;
+    // An eviction's result frees its id and live-line entry, so it waits until its dirty line, if any, has
+    // left the merge buffer. Later writes of the line follow it in this queue. It writes nothing, so it
+    // leaves beside the grant of stage A.
+    always_comb begin
+      writeback_pending[slice] = 1'b0;
+      for (int entry = 0; entry < MERGE_LINES; entry++)
+        if (merge_valid[entry] && merge_key[entry] == {1'b1, 3'd0, 2'(slice), head[slice].id[1:0]})
+          writeback_pending[slice] = 1'b1;
+    end
+
+    assign releasable[slice] = fill[slice] != '0 && head[slice].eviction && !writeback_pending[slice];
+    assign eligible[slice] = fill[slice] != '0 && !head[slice].eviction && credit_held;
+    assign pop[slice] = grant[slice] || release_head[slice];
+    assign fragment_retired[slice] = grant[slice];
   end
 
-  // STAGE A: PREFERRED SLICE, THEN ROUND ROBIN
+  // WRITEBACKS
+  // A dirty answer to a back-invalidate is written south at once, after the preferred slice and ahead of the
+  // others. Its eviction can still await a clean answer from a target that the read tracker invalidated when
+  // a fill passed the eviction, and the merge line would otherwise be held until that answer, which
+  // snoop_rsp_ready can hold off. The preferred slice goes first because it is the one near its fragment limit.
+  always_comb begin
+    for (int entry = 0; entry < MERGE_LINES; entry++)
+      writeback_ready[entry] = merge_valid[entry] && !writeback_busy[entry] && merge_key[entry][7];
+  end
+
+  assign writeback_line = writeback_ready[0] ? 2'd0 : writeback_ready[1] ? 2'd1 : writeback_ready[2] ? 2'd2 : 2'd3;
+  assign writeback_grant = writeback_ready != '0 && credit_held && !eligible[preferred];
+  assign writeback_slice = merge_key[writeback_line][3:2];
+  assign writeback_entry.eviction = 1'b1;
+  assign writeback_entry.dirty = 1'b1;
+  assign writeback_entry.id = {5'd0, merge_key[writeback_line][1:0]};
+
+  always_ff @(posedge clk) begin
+    for (int entry = 0; entry < MERGE_LINES; entry++) begin
+      if (!reset_n)
+        writeback_busy[entry] <= 1'b0;
+      else if (writeback_grant && writeback_line == 2'(entry))
+        writeback_busy[entry] <= 1'b1;
+      else if (merge_release[entry])
+        writeback_busy[entry] <= 1'b0;
+    end
+  end
+
+  // EVICTION RELEASE
+  // One eviction a cycle, lowest slice first.
+  always_comb begin
+    release_head = '0;
+    for (int slice = SLICES - 1; slice >= 0; slice--)
+      if (releasable[slice]) begin
+        release_head = '0;
+        release_head[slice] = 1'b1;
+      end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n)
+      release_valid <= 1'b0;
+    else
+      release_valid <= release_head != '0;
+  end
+
+  always_ff @(posedge clk) begin
+    for (int slice = 0; slice < SLICES; slice++)
+      if (release_head[slice])
+        release_index <= {2'(slice), head[slice].id[1:0]};
+  end
+
+  // STAGE A: PREFERRED SLICE, THEN WRITEBACK, THEN ROUND ROBIN
   always_comb begin
     grant = '0;
     chosen = last;
@@ -172,6 +248,8 @@ module egress
         chosen = 2'(last + 2'(step));
       end
     end
+    if (writeback_grant)
+      grant = '0;
     if (eligible[preferred]) begin
       grant = '0;
       grant[preferred] = 1'b1;
@@ -179,17 +257,17 @@ module egress
     end
   end
 
-  assign send = grant != '0;
+  assign send = grant != '0 || writeback_grant;
 
   always_ff @(posedge clk) begin
     if (!reset_n)
       last <= 2'd3;
-    else if (send)
+    else if (grant != '0)
       last <= chosen;
   end
 
   // CREDITS
-  assign credit_taken = send && need_credit[chosen];
+  assign credit_taken = send;
   assign credits_next = credits + 5'(credit_in) - 5'(credit_taken);
 
   always_ff @(posedge clk) begin
@@ -213,8 +291,8 @@ module egress
   end
 
   always_ff @(posedge clk) begin
-    stage_b_slice <= chosen;
-    stage_b <= head[chosen];
+    stage_b_slice <= writeback_grant ? writeback_slice : chosen;
+    stage_b <= writeback_grant ? writeback_entry : head[chosen];
   end
 
   assign read_enable = stage_b_valid && !stage_b.eviction;
@@ -277,11 +355,13 @@ module egress
   assign write_line = stage_c.eviction ? eviction_lookup_line : fragment_line;
 
   // RELEASES
-  // Slot, live-line entry, eviction id and merge line are freed in the cycle the write enters the port register.
+  // Slot, live-line entry and merge line are freed in the cycle the write enters the port register. An
+  // eviction's id and live-line entry are freed the cycle after its result leaves its queue, which is after
+  // its writeback has entered the port register.
   assign slot_clear = stage_c_valid && !stage_c.eviction;
   assign slot_clear_index = stage_c.id;
-  assign eviction_clear = stage_c_valid && stage_c.eviction;
-  assign eviction_clear_index = {stage_c_slice, stage_c.id[1:0]};
+  assign eviction_clear = release_valid;
+  assign eviction_clear_index = release_index;
   assign merge_release = stage_c_valid ? stage_c_hit : '0;
 
   // SOUTH PORT REGISTER
@@ -289,7 +369,7 @@ module egress
     if (!reset_n)
       port_valid <= 1'b0;
     else
-      port_valid <= stage_c_valid && (!stage_c.eviction || stage_c.dirty);
+      port_valid <= stage_c_valid;
   end
 
   always_ff @(posedge clk) begin
@@ -305,7 +385,8 @@ module egress
   always_ff @(posedge clk) begin
     if (reset_n) begin
       for (int slice = 0; slice < SLICES; slice++)
-        assert (!result_valid[slice] || fill[slice] != (POINTER_BITS + 1)'(DEPTH) || grant[slice]);
+        assert (!result_valid[slice] || fill[slice] != (POINTER_BITS + 1)'(DEPTH) || pop[slice]);
+      assert (!stage_b_valid || !stage_b.eviction || stage_b.dirty == (stage_b_hit != '0));
     end
   end
 

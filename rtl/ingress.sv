@@ -24,6 +24,8 @@ module ingress
   output logic [15:0]          beat_tag,
   output logic [511:0]         beat_data,
   output logic [63:0]          beat_byte_enable,
+  output logic                 beat_capture,
+  output logic [PARTIAL_TAG_BITS-1:0] beat_next_tag,  // partial tag of the beat being captured
   input  logic                 beat_issue
 );
 
@@ -40,11 +42,13 @@ module ingress
   // The register takes a beat when it is empty or its beat leaves in this cycle.
   assign mesh_req_ready = reset_n && ports_open && (!beat_valid || beat_issue);
   assign capture = mesh_req_valid && mesh_req_ready;
+  assign beat_capture = capture;
 
   // BEAT COUNT
   assign first = !in_request;
   assign span = {7'd0, mesh_req_header[5:0]} + {1'b0, mesh_req_header[51:40]};
   assign remaining = first ? span[12:6] : beats_left - 7'd1;
+  assign beat_next_tag = first ? mesh_req_header[6 +: PARTIAL_TAG_BITS] : beat_line[PARTIAL_TAG_BITS-1:0] + 1'b1;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin

@@ -30,6 +30,8 @@ module live_line_table
 
   // COMPARE
   input  logic [PARTIAL_TAG_BITS-1:0] compare_tag,
+  input  logic [1:0]                  hidden_valid,            // parked slots left out of the compare
+  input  logic [1:0][6:0]             hidden_slot,
   output logic                        match,
 
   // EGRESS LOOKUP
@@ -141,7 +143,9 @@ module live_line_table
   // COMPARE
   // Only line bits 11:0 take part, so a false match delays an update and never lets one through.
   for (genvar slot = 0; slot < SLOTS; slot++) begin : slot_compare
-    assign slot_match[slot] = slot_live[slot] && slot_tag[slot] == compare_tag;
+    assign slot_match[slot] = slot_live[slot] && slot_tag[slot] == compare_tag
+                              && !(hidden_valid[0] && hidden_slot[0] == 7'(slot))
+                              && !(hidden_valid[1] && hidden_slot[1] == 7'(slot));
   end
 
   for (genvar entry = 0; entry < EVICTION_ENTRIES; entry++) begin : eviction_compare

@@ -38,6 +38,8 @@ module splitter
   // HELD UPDATE
   input  logic                              starving,
   input  logic [PARTIAL_TAG_BITS-1:0]       starving_tag,
+  output logic [1:0]                 parked_valid,
+  output logic [1:0][6:0]            parked_slot,
 
   // FRAGMENT TO THE SLICES
   output logic [SLICES-1:0]                 frag_valid,
@@ -54,7 +56,15 @@ module splitter
   logic [6:0]            spare_slot;
   logic [3:0]            current_request;
   logic [1:0]            slice;
-  logic                  held;
+  logic [PARTIAL_TAG_BITS-1:0] tag;
+  logic                  ready;
+  logic                  divert;
+  logic                  park;
+  logic                  park_send;
+  logic                  issue;
+  logic [1:0]            park_slice;
+  logic [1:0][LINE_BITS-1:0] parked_line;
+  logic [1:0]     parked_coherent;
   logic [SLOTS-1:0]      spare_mask;
   logic [SLOTS-1:0]      free;
   logic [7:0]            search;
@@ -77,15 +87,62 @@ module splitter
   endfunction
 
   // ISSUE
-  // A beat with the partial tag of an update that has waited 16 cycles, and has let one more such beat
-  // pass, stays in the ingress register until the update is taken.
+  // A beat with the partial tag of an update that has waited 16 cycles, or of a parked beat, is parked. It
+  // takes its slot, write-buffer line and request as any beat does, so the mesh port goes on, but its fragment
+  // leaves only once the update has been taken, so the update reaches the filter ahead of the beat's lookup.
+  // With both places taken such a beat stays in the ingress register.
   assign slice = beat_line[3:2];
-  assign held = starving && beat_line[PARTIAL_TAG_BITS-1:0] == starving_tag;
-  assign beat_issue = beat_valid && spare_valid && slice_open[slice] && !(beat_first && request_full) && !held;
+  assign tag = beat_line[PARTIAL_TAG_BITS-1:0];
+  assign ready = beat_valid && spare_valid && !(beat_first && request_full);
+
+  always_comb begin
+    divert = starving && tag == starving_tag;
+    for (int entry = 0; entry < 2; entry++)
+      divert = divert || (parked_valid[entry] && parked_line[entry][PARTIAL_TAG_BITS-1:0] == tag);
+  end
+
+  assign park_slice = parked_line[0][3:2];
+  assign park_send = parked_valid[0] && !(starving && parked_line[0][PARTIAL_TAG_BITS-1:0] == starving_tag)
+                     && slice_open[park_slice];
+  assign park = ready && divert && !parked_valid[1];
+  assign issue = ready && !divert && slice_open[slice] && !park_send;
+  assign beat_issue = issue || park;
 
   always_comb begin
     send = '0;
-    send[slice] = beat_issue;
+    send[slice] = issue;
+    if (park_send)
+      send[park_slice] = 1'b1;
+  end
+
+  // PARKED BEATS
+  // Oldest first, so the fragments of one line leave in arrival order.
+  always_ff @(posedge clk) begin
+    if (!reset_n)
+      parked_valid <= '0;
+    else if (park && !park_send)
+      parked_valid <= {parked_valid[0], 1'b1};
+    else if (park_send && !park)
+      parked_valid <= {1'b0, parked_valid[1]};
+  end
+
+  // A send and a park in one cycle find at most one place taken, so the new beat goes to the head.
+  always_ff @(posedge clk) begin
+    if (park && (park_send || !parked_valid[0])) begin
+      parked_line[0] <= beat_line;
+      parked_coherent[0] <= beat_coherent;
+      parked_slot[0] <= spare_slot;
+    end else if (park_send) begin
+      parked_line[0] <= parked_line[1];
+      parked_coherent[0] <= parked_coherent[1];
+      parked_slot[0] <= parked_slot[1];
+    end
+
+    if (park && !park_send && parked_valid[0]) begin
+      parked_line[1] <= beat_line;
+      parked_coherent[1] <= beat_coherent;
+      parked_slot[1] <= spare_slot;
+    end
   end
 
   // REQUEST INDEX
@@ -142,9 +199,9 @@ module splitter
   end
 
   always_ff @(posedge clk) begin
-    frag_coherent <= beat_coherent;
-    frag_line <= beat_line;
-    frag_slot <= spare_slot;
+    frag_coherent <= park_send ? parked_coherent[0] : beat_coherent;
+    frag_line <= park_send ? parked_line[0] : beat_line;
+    frag_slot <= park_send ? parked_slot[0] : spare_slot;
   end
 
 endmodule

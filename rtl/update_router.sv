@@ -16,8 +16,9 @@ module update_router
   output logic [PARTIAL_TAG_BITS-1:0] compare_tag,
   input  logic                        table_match,
   input  logic                        beat_valid,
-  input  logic                        beat_issue,
   input  logic [PARTIAL_TAG_BITS-1:0] beat_tag,
+  input  logic                        beat_capture,
+  input  logic [PARTIAL_TAG_BITS-1:0] beat_next_tag,
   input  logic                        eviction_sent,
   input  logic [PARTIAL_TAG_BITS-1:0] eviction_sent_tag,
   output logic                        starving,
@@ -40,7 +41,7 @@ module update_router
   logic                 ready;
   logic [4:0]           wait_cycles;
   logic                 waiting;
-  logic                 passed;          // a beat of the partial tag was taken after the 16 cycles
+  logic                 beat_equal;      // the ingress register's beat has the update's partial tag
   logic                 beat_match;
   logic                 eviction_close;
   logic                 transfer;
@@ -65,11 +66,9 @@ module update_router
   assign compare_tag = line[PARTIAL_TAG_BITS-1:0];
 
   // STARVATION
-  // After 16 cycles of waiting, one more beat of the same partial tag is taken, and the beats after it are
-  // held at the splitter and no longer hold the update back. Cycles in which the slice is not ready do not
-  // count, because a fill that waits for eviction room would otherwise hold the beats of its line and stop
-  // the mesh port. The first beat passes because such an update mostly waits for an older write's snoop
-  // round trip, which a held beat would add to the mesh port's stall without shortening the wait.
+  // After 16 cycles of waiting, the splitter parks the beats of the same partial tag, and the parked beats no
+  // longer hold the update back. Cycles in which the slice is not ready do not count, because a fill that
+  // waits for eviction room would otherwise hold the beats of its line.
   always_ff @(posedge clk) begin
     if (!reset_n || !waiting)
       wait_cycles <= '0;
@@ -77,14 +76,13 @@ module update_router
       wait_cycles <= wait_cycles + 5'd1;
   end
 
-  always_ff @(posedge clk) begin
-    if (!reset_n || !waiting)
-      passed <= 1'b0;
-    else if (wait_cycles[4] && beat_issue && beat_tag == compare_tag)
-      passed <= 1'b1;
-  end
+  assign starving = waiting && wait_cycles[4];
 
-  assign starving = waiting && wait_cycles[4] && passed;
+  // BEAT COMPARE
+  // The beat's partial tag is compared a cycle ahead, with the tags that both registers load, which keeps the
+  // compare off the combinational path to tracker_update_ready.
+  always_ff @(posedge clk)
+    beat_equal <= (beat_capture ? beat_next_tag : beat_tag) == tracker_update_data[PARTIAL_TAG_BITS-1:0];
 
   // ACCEPT
   // The compare covers the live-line table and the beat in the ingress register. A beat taken in the cycle
@@ -92,7 +90,7 @@ module update_router
   // back-invalidate in the west port register, whose live-line entry is set in the cycle the compare is
   // made. Ready is high for one cycle only, because after a transfer the port register shows the next update
   // a cycle late.
-  assign beat_match = beat_valid && beat_tag == compare_tag && !starving;
+  assign beat_match = beat_valid && beat_equal && !starving;
   assign eviction_close = eviction_sent && eviction_sent_tag == compare_tag;
 
   always_ff @(posedge clk) begin

@@ -2219,6 +2219,114 @@ module bowerbird_tb;
     end
   endtask
 
+  // In each slice the line in way 0 is shared by sockets 0 and 5, and its
+  // back-invalidate waits for a west credit while the read tracker
+  // invalidates socket 0 and gives socket 5 an owned fill, which socket 5
+  // writes. Every back-invalidate then gets a dirty answer at once and a
+  // clean one from the stale target late, so the four dirty lines are in
+  // the merge buffer before any eviction has all its answers.
+  task automatic eviction_with_dirty_and_stale_target(int west_credits);
+    localparam int SET = 52;
+    localparam presence_t TARGETS = 8'b0010_0001;
+    line_t victims [SLICES];
+    line_t newcomers [SLICES];
+    update_intent owners [SLICES];
+    update_intent intent;
+    line_t other;
+    snoop_record back_invalidate;
+    write_record write;
+    int evictions_before;
+    int snoops_before;
+    string what;
+    what = "eviction with a dirty and a stale target";
+
+    // Shared fills of the victim by sockets 0 and 5, owned fills of the other
+    // seven ways, and one owned line in the next set
+    for (int slice = 0; slice < SLICES; slice++) begin
+      victims[slice] = line_of(slice, SET, 24'h0d4000);
+      void'(tracker.add(victims[slice], 0, UPDATE_SHARED_FILL));
+      void'(tracker.add(victims[slice], 5, UPDATE_SHARED_FILL));
+    end
+    for (int way = 1; way < WAYS; way++)
+      for (int slice = 0; slice < SLICES; slice++)
+        void'(tracker.add(line_of(slice, SET, 24'h0d4000 + 24'(way)), way, UPDATE_OWNED_FILL));
+    other = line_of(0, SET + 1, 24'h0d4100);
+    intent = tracker.add(other, 1, UPDATE_OWNED_FILL);
+    wait_taken(intent, 1000, what);
+    wait_cycles(40);
+    foreach (victims[slice])
+      if (victim_of(slice, SET) != victims[slice] || board.filter.holders(victims[slice]) != TARGETS)
+        report_error($sformatf("%s: line %h is not the next victim with holders %b", what, victims[slice],
+                               TARGETS));
+
+    // The write of the other line takes the only west credit, which the link keeps
+    evictions_before = board.eviction_snoops;
+    snoops_before = board.invalidate_snoops;
+    void'(requester.add(address_of(other), 64, 1));
+    for (int i = 0; i < 300 && board.invalidate_snoops == snoops_before; i++)
+      @(negedge clk);
+    peers.withhold_credits = 1;
+    if (board.invalidate_snoops - snoops_before != 1)
+      report_error($sformatf("%s: the write of line %h sent no invalidate on the only west credit", what, other));
+
+    // Evictions held in the block, a clean drop of the newcomer, and an owned
+    // fill of the victim by socket 5, which writes it
+    for (int slice = 0; slice < SLICES; slice++) begin
+      newcomers[slice] = line_of(slice, SET, 24'h0d4010);
+      intent = tracker.add(newcomers[slice], 6, UPDATE_OWNED_FILL);
+    end
+    wait_taken(intent, 400, what);
+    wait_cycles(40);
+    foreach (newcomers[slice])
+      intent = tracker.add(newcomers[slice], 6, UPDATE_CLEAN_DROP);
+    wait_taken(intent, 400, what);
+    wait_cycles(40);
+    for (int slice = 0; slice < SLICES; slice++) begin
+      owners[slice] = tracker.add(victims[slice], 5, UPDATE_OWNED_FILL);
+      owners[slice].directed_modify = 1;
+      owners[slice].modify_data = random.data();
+      owners[slice].modify_mask = '1;
+    end
+    foreach (owners[slice])
+      wait_taken(owners[slice], 400, what);
+    wait_cycles(60);
+    if (board.eviction_snoops != evictions_before)
+      report_error($sformatf("%s: a back-invalidate left without a west credit", what));
+    foreach (victims[slice])
+      if (!peers.owns_dirty(victims[slice], 5) || peers.holds(victims[slice], 0))
+        report_error($sformatf("%s: line %h is not held modified by socket 5 alone", what, victims[slice]));
+
+    // Credits again, with socket 5 answering at once and socket 0 late
+    peers.socket_latency[0] = 60;
+    peers.socket_latency[5] = 2;
+    peers.credit_total = west_credits;
+    peers.credits_to_grant = west_credits - peers.credits_granted;
+    peers.withhold_credits = 0;
+    drain(3000);
+    peers.socket_latency.delete();
+
+    // Every answer taken, and each dirty line written back whole
+    foreach (victims[slice]) begin
+      back_invalidate = snoop_since(victims[slice], 0, 0);
+      if (back_invalidate == null || !back_invalidate.eviction || back_invalidate.targets != TARGETS) begin
+        report_error($sformatf("%s: no back-invalidate of line %h to %b", what, victims[slice], TARGETS));
+        continue;
+      end
+      if (back_invalidate.answered != TARGETS)
+        report_error($sformatf("%s: line %h, answers from %b taken, expected %b", what, victims[slice],
+                               back_invalidate.answered, TARGETS));
+      if (back_invalidate.dirty != 8'b0010_0000)
+        report_error($sformatf("%s: line %h, socket 5 did not answer dirty", what, victims[slice]));
+      expect_writes(victims[slice], 1, what);
+      write = write_of(victims[slice], 0);
+      if (write != null && (!write.writeback || write.mask != '1 ||
+                            write.tag != {4'b1000, 2'(slice), back_invalidate.tag[9:8]}))
+        report_error($sformatf("%s: line %h written as %s with tag %h and mask %h", what, victims[slice],
+                               write.writeback ? "writeback" : "fragment", write.tag, write.mask));
+      expect_memory(victims[slice], owners[slice].modify_data, what);
+    end
+  endtask
+
   // A write of a line whose older write awaits its answer for 300 cycles,
   // then a 4 KB write of other lines, offered back to back. Only one
   // fragment awaits answers, so the port must take one beat a cycle.
@@ -2262,6 +2370,85 @@ module bowerbird_tb;
     expect_writes(line, 2, "write behind a waiting write of its line");
     if (write_of(line, 0) != null && write_of(line, 0).fragment > write_of(line, 1).fragment)
       report_error($sformatf("line %h: the younger write reached memory first", line));
+  endtask
+
+  // A shared fill of a line waits behind a write of the line whose answer
+  // comes 300 cycles after its invalidate. Thirty cycles into that wait two
+  // 1-byte writes with the line's partial tag are offered, then a 4 KB write
+  // of other lines, one beat a cycle. The port must go on taking a beat a
+  // cycle, and the fill must reach the filter ahead of the two writes.
+  task automatic update_starved_behind_write(int index, bit same_line, bit coherent);
+    localparam int BEATS = 66;
+    localparam int ANSWER = 300;
+    line_t line;
+    line_t partners [2];
+    mesh_request older;
+    mesh_request partner_writes [2];
+    update_intent fill;
+    snoop_record invalidate;
+    line_data_t expected;
+    int snoops_before;
+    int taken_before;
+    int offer_cycle;
+    string what;
+    what = coherent ? "coherent" : "noncoherent";
+    what = {"starved update, 1-byte ", what, " writes of "};
+    what = {what, same_line ? "its line" : "other lines of its partial tag"};
+    line = line_of(index % SLICES, 24 + index, 24'h0e2000 + 24'(index));
+    foreach (partners[k])
+      partners[k] = same_line ? line : line_of(slice_of(line), set_of(line), tag_of(line) + 24'(4 * (k + 1)));
+    apply_update(line, 1, UPDATE_OWNED_FILL, what);
+
+    // The write's invalidate, answered 300 cycles after it leaves
+    peers.socket_latency[1] = ANSWER;
+    peers.exact_socket_latency = 1;
+    snoops_before = board.invalidate_snoops;
+    older = requester.add(address_of(line), 64, 1);
+    for (int i = 0; i < 300 && board.invalidate_snoops == snoops_before; i++)
+      @(negedge clk);
+    peers.socket_latency.delete(1);
+    peers.exact_socket_latency = 0;
+    invalidate = snoop_since(line, 1, 0);
+    if (invalidate == null) begin
+      report_error($sformatf("%s: the write of line %h sent no invalidate", what, line));
+      return;
+    end
+
+    // The fill at once, the beats from 31 cycles after the invalidate
+    fill = tracker.add(line, 2, UPDATE_SHARED_FILL);
+    wait_cycles(invalidate.cycle + 29 - cycle);
+    taken_before = requester.beats_taken;
+    offer_cycle = cycle + 2;
+    foreach (partners[k])
+      partner_writes[k] = requester.add(address_of(partners[k], 5 + 4 * k), 1, coherent);
+    void'(requester.add({24'h0e3000 + 24'(index), 16'h0000}, 4096, 0));
+    for (int i = 0; i < 1000 && requester.beats_taken - taken_before < BEATS; i++)
+      @(negedge clk);
+    $display("INFO %s: %0d beats in %0d cycles", what, requester.beats_taken - taken_before,
+             cycle - offer_cycle + 1);
+    if (requester.beats_taken - taken_before < BEATS || cycle - offer_cycle + 1 > BEATS + 4)
+      report_error($sformatf("%s: %0d beats taken in %0d cycles from the first offer, expected %0d in at most %0d",
+                             what, requester.beats_taken - taken_before, cycle - offer_cycle + 1, BEATS, BEATS + 4));
+    wait_taken(fill, 1000, what);
+    drain(3000);
+
+    // The fill read memory after the older write and before the two others
+    if (fill.taken_cycle >= 0 && fill.fill_data != older.data[0])
+      report_error($sformatf("%s: the fill of line %h did not read the older write alone", what, line));
+    if (same_line) begin
+      expect_writes(line, 3, what);
+      expected = older.data[0];
+      foreach (partner_writes[k])
+        expected = merge_bytes(expected, partner_writes[k].data[0], partner_writes[k].enables[0]);
+      expect_memory(line, expected, what);
+      if (coherent && snoop_since(line, 2, invalidate.cycle + 1) == null)
+        report_error($sformatf("%s: socket 2 was not snooped, so the fill reached the filter after the lookups",
+                               what));
+    end else begin
+      expect_writes(line, 1, what);
+      foreach (partners[k])
+        expect_writes(partners[k], 1, what);
+    end
   endtask
 
   // Two 4 KB writes of one region of owned lines, with answers that come
@@ -2321,11 +2508,11 @@ module bowerbird_tb;
     west_credits = peers.credit_total;
     peers.credit_total = 1;
     start_up();
-    eviction_behind_dirty_answers(west_credits, 0);
+    eviction_with_dirty_and_stale_target(west_credits);
 
-    // The same with the snoops held at every higher entry, each after a core
-    // reset that takes the west credits back
-    for (int entry = 1; entry < FRAGMENT_QUEUE_DEPTH; entry++) begin
+    // Snoops held at every fragment-queue entry, each after a core reset that
+    // takes the west credits back
+    for (int entry = 0; entry < FRAGMENT_QUEUE_DEPTH; entry++) begin
       core_reset_assert();
       wait_cycles(10);
       peers.credit_total = 1;
@@ -2345,6 +2532,9 @@ module bowerbird_tb;
     sink.ready_percent = 100;
     write_behind_waiting_write(1, 0);
     write_behind_waiting_write(0, 1);
+    update_starved_behind_write(2, 0, 0);
+    update_starved_behind_write(3, 1, 0);
+    update_starved_behind_write(4, 1, 1);
     for (int round = 0; round < 4; round++)
       chains_over_queue_entries(round);
     for (int slice = 0; slice < SLICES; slice++)

@@ -233,13 +233,13 @@ package bench_scoreboard;
       if (fragment.coherent)
         look_up(fragment, state);
 
-      // After 16 cycles of waiting one more beat of the update's line may be
-      // taken, and one after it may enter the ingress register, where it is
-      // held, and no further one.
+      // After 16 cycles of waiting two beats of the update's line may be
+      // parked, and one after them may enter the ingress register, where it
+      // is held, and no further one.
       if (tracker.valid && tracker.current.line == fragment.line &&
           cycle - max(tracker.current.offer_cycle, open_cycle) > 18) begin
         tracker.current.late_beats++;
-        if (tracker.current.late_beats > 2)
+        if (tracker.current.late_beats > 3)
           report_error($sformatf("beat of line %h taken while an update of the line has waited %0d cycles",
                                  fragment.line, cycle - max(tracker.current.offer_cycle, open_cycle)));
       end
@@ -265,8 +265,8 @@ package bench_scoreboard;
       end
     endfunction
 
-    // A beat held in the ingress register goes to the filter after the
-    // update, so its lookup is taken back and done again after it.
+    // A beat parked or held in the ingress register goes to the filter
+    // after the update, so its lookup is taken back and done again after it.
     function void take_back(fragment_record fragment, line_state state);
       int slice;
       int set;
@@ -285,7 +285,7 @@ package bench_scoreboard;
     // UPDATES
     function void update_taken(update_intent intent, int cycle);
       line_state state;
-      fragment_record held;
+      fragment_record held [$];
       bit evicted;
       line_t victim;
       presence_t victim_presence;
@@ -299,15 +299,15 @@ package bench_scoreboard;
         return;
       state = state_of(intent.line);
       prune_evictions(state);
-      held = null;
-      if (state.pending.size() == 1 && state.pending[0].number == beats - 1 && state.pending[0].snoop == null &&
-          cycle - intent.offer_cycle >= 16)
-        held = state.pending[0];
-      else if (state.pending.size() > 0)
-        report_error($sformatf("update of line %h taken while the write of its beat from cycle %0d is live",
-                               intent.line, state.pending[0].cycle));
-      if (held != null && held.coherent)
-        take_back(held, state);
+      foreach (state.pending[i])
+        if (state.pending[i].snoop == null && state.pending[i].cycle - intent.offer_cycle >= 16)
+          held.push_back(state.pending[i]);
+        else
+          report_error($sformatf("update of line %h taken while the write of its beat from cycle %0d is live",
+                                 intent.line, state.pending[i].cycle));
+      for (int i = held.size() - 1; i >= 0; i--)
+        if (held[i].coherent)
+          take_back(held[i], state);
       foreach (state.evictions[i])
         if (state.evictions[i].snoop != null)
           report_error($sformatf("update of line %h taken while its eviction from cycle %0d awaits %s",
@@ -346,8 +346,9 @@ package bench_scoreboard;
       end
       if (intent.kind != UPDATE_CLEAN_DROP)
         state.can_hit = 1;
-      if (held != null && held.coherent)
-        look_up(held, state);
+      foreach (held[i])
+        if (held[i].coherent)
+          look_up(held[i], state);
     endfunction
 
     // SNOOPS
@@ -455,9 +456,11 @@ package bench_scoreboard;
           report_error($sformatf("writeback of line %h with no dirty eviction of the line", write.line));
           return;
         end
+        // The dirty line goes south as soon as it is in, because a target that
+        // the read tracker invalidated can still owe a clean answer.
         writebacks++;
-        if (eviction.snoop.answered != eviction.snoop.targets)
-          report_error($sformatf("writeback of line %h before every back-invalidate response", write.line));
+        if ((eviction.snoop.answered & eviction.snoop.dirty) != eviction.snoop.dirty)
+          report_error($sformatf("writeback of line %h before its dirty back-invalidate response", write.line));
         if (write.mask != '1)
           report_error($sformatf("writeback of line %h with mask %h", write.line, write.mask));
         if (write.data != eviction.snoop.dirty_data)
