@@ -943,13 +943,13 @@ off and must deadlock.
 
 In these cases no fault was found:
 
-- Owed snoops. Without them the model deadlocks after 444,182 states (run
+- Owed snoops. Without them the model deadlocks after 451,098 states (run
   ``messages_snoop_ignores_line``). An owned fill of the written line passes
   its eviction, the write hits the new owner behind the eviction and takes
   the merge line with its dirty answer, and the old sharer's clean answer to
   the back-invalidate is never taken. With only the second back-invalidate
   of a line sent at once, its dirty answer holds the merge line while the
-  first eviction waits, and the model deadlocks after 799,567 states (run
+  first eviction waits, and the model deadlocks after 656,074 states (run
   ``messages_back_invalidate_ignores_line``). With both waits the run
   passes.
 - Filter. The check that the filter misses no holder counts an owed snoop as
@@ -992,9 +992,8 @@ In these cases no fault was found:
 ``make model`` passed its six checks and found all twenty-two expected
 counterexamples in 16 minutes 8 seconds, one run at a time on two threads
 ("Bowerbird-HA specification", section "Protocol models", gives the figures).
-The RTL and the testbench did not change, and we ran no bench. No bench case
-reproduces R38. Its four-slice form was worked by hand from the model's trace
-and the response unit's ready rule, and has not been simulated.
+R38's four-slice form was later reproduced at the ports and mended (see
+"Review of the merge line's owners and the starvation hold" below).
 
 Review of the owed back-invalidates and the snoop read port in the bench
 -------------------------------------------------------------------------
@@ -1103,3 +1102,86 @@ logic, with 99.6% of lines and 99.1% of branches. The top caught 28 of 30
 and 20 of 20, with 99.8% of lines and 99.4% of branches. The 12 runs take
 4.9 s of simulation. We ran no gate-level simulation, and the workload ran
 on its default seed only.
+
+Review of the merge line's owners and the starvation hold
+---------------------------------------------------------
+
+Two faults were reproduced at the ports of the design as signed off. The
+first is R38 in its four-slice form, which the message model had found. The
+second is a stall of the mesh port by the starvation hold (R43). We read the
+response unit, egress, the splitter, the update router and the live-line
+table against "Bowerbird-HA interfaces" (sections "Fragments and snoops",
+"Read-tracker updates" and "Mesh requests") and "Bowerbird-HA
+specification" (sections "Ordering and hazards" and "Responses cannot
+deadlock").
+
+A merge line is held by the owner of a dirty answer until egress writes it.
+An invalidate's targets are exact, because the live-line table holds every
+fill of its line while the write is live, so its dirty answer is its last.
+A back-invalidate's targets can be stale, and that is the only owner that
+can still wait for another answer. Egress therefore writes a dirty answer to
+a back-invalidate south at once, after the preferred slice and ahead of the
+others, and the eviction's result leaves its queue beside stage A's grant
+once that line has gone. In the first form of the mend the result took a
+stage-A slot of its own, and the workload's default seed fell from 1,000 to
+998 fragments per 1,000 cycles. Releasing it beside the grant gives 1,000.
+
+The starvation hold let one beat of the starving update's partial tag pass
+and held the next in the ingress register. The update waits for every write
+of its line sent before it, which may await a peer round trip, so the mesh
+port stopped for the rest of that round trip, for false partial-tag matches
+as well. The splitter now parks up to two such beats with their slot,
+write-buffer line, live-line entry and request, and sends their fragments
+once the update is taken. While the update starves, the live-line compare
+leaves out the parked slots.
+
+In these cases no fault was found:
+
+- Order of one line at the splitter. A beat with the partial tag of a parked
+  beat is parked too, or held, so it never overtakes the parked one, and the
+  parked fragments leave oldest first, ahead of the ingress register.
+- Bound on an update's wait. Parked beats do not hold a starving update, so
+  it waits only for the writes sent before it starved, and for eviction room.
+  A parked fragment of a different partial tag is sent while another update
+  starves.
+- A writeback ahead of an older write of its line. A socket can hold the
+  line dirty only through a fill, which the live-line table holds while any
+  write of the line is live, so a dirty answer to a back-invalidate never
+  meets an older write of its line still in egress.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 8 32 18
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R42
+     - A noncoherent write parks behind the first eviction of its line, a
+       fill passes that eviction, and the line is evicted a second time. The
+       second back-invalidate leaves once the first eviction has all its
+       answers, and its dirty line now goes south at once, so it can reach
+       memory before the parked write, whose result leaves only after the
+       first eviction's. Before the mend it followed the write. The socket's
+       copy was read before the write went south, so with the new order
+       memory keeps the write's bytes over that copy.
+     - minor
+     - None in the RTL. "Bowerbird-HA interfaces" (section "Where requests meet")
+       states both orders as possible.
+     - by reading; no bench case or model run makes this sequence
+   * - R43
+     - An owned fill of line X is taken, and a coherent write of X sends an
+       invalidate whose answer takes 300 cycles. A shared fill of X is then
+       held behind the write. From 30 cycles later the mesh offers a beat a
+       cycle, two 1-byte writes with X's partial tag and a 4 KB write of
+       other lines. After the second 1-byte write ``mesh_req_ready`` stayed
+       low for 281 cycles, and the 66 beats took 346 to 347 cycles.
+     - serious
+     - The splitter parks up to two beats of a starving update's partial
+       tag, or of a parked beat's, and the update router's beat compare is
+       registered a cycle ahead. The update is still applied before the
+       lookup of every beat of its line taken after it starved.
+     - bench run ``line_waits`` (starved update, three forms, 66 beats in
+       66 cycles)

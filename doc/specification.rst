@@ -900,34 +900,34 @@ model`` one at a time on two threads each.
    * - messages
      - 2 sockets, 1 set of 1 way, 2 lines, 2 requests, 2 fragment-queue
        entries, 2 evictions, 1 merge line
-     - 2,043,726
-     - 116
+     - 2,114,578
+     - 135
    * - pipeline
      - 1 set of 2 ways, 3 lines, up to 6 inputs
      - 11,862,095
-     - 123
+     - 127
    * - pipeline, four lines
      - 4 lines, up to 5 inputs
      - 1,832,287
-     - 22
+     - 21
    * - pipeline, two sets
      - 2 sets, 2 lines, up to 7 inputs
      - 6,073,797
-     - 65
+     - 68
    * - pipeline, seven inputs
      - 3 lines, up to 7 inputs, fills and noncoherent fragments only
      - 5,197,137
-     - 57
+     - 66
    * - pipeline, four credits
      - as the pipeline run, with 4 credits and a queue of 7
      - 11,735,103
-     - 117
+     - 125
 
 The message model needed 1 way, because 2 lines in 2 ways never evict. Each
 of its rules was turned off in a run that must fail: updates held by a live
 write, evictions in the live-line table, a fill discarded after a snoop, a
 noncoherent write waiting for its line, the dirty merge, the south-port
-rule and the owed snoop. Each failure is a directed case of the bench.
+rule, the owed snoop and the writeback at once. Each failure is a directed case of the bench.
 
 The pipeline model found six faults in the plan as first written, and each
 fix is in the slice as built:

@@ -115,7 +115,7 @@ module bowerbird
   logic [6:0]                            slot_lookup_index;
   logic [PARTIAL_TAG_BITS-1:0]           slot_lookup_tag;
   logic [3:0]                            slot_lookup_request;
-  logic [3:0]                            request_lookup_index;
+  logic [REQUESTS-1:0]                   request_lookup_select;
   logic [LINE_BITS-1:0]                  request_lookup_line;
   logic [3:0]                            eviction_lookup_index;
   logic [LINE_BITS-1:0]                  eviction_lookup_line;
@@ -374,7 +374,7 @@ module bowerbird
     .slot_lookup_index     (slot_lookup_index),
     .slot_lookup_tag       (slot_lookup_tag),
     .slot_lookup_request   (slot_lookup_request),
-    .request_lookup_index  (request_lookup_index),
+    .request_lookup_select (request_lookup_select),
     .request_lookup_line   (request_lookup_line),
     .eviction_lookup_index (eviction_lookup_index),
     .eviction_lookup_line  (eviction_lookup_line)
@@ -510,7 +510,7 @@ module bowerbird
     .slot_lookup_index     (slot_lookup_index),
     .slot_lookup_tag       (slot_lookup_tag),
     .slot_lookup_request   (slot_lookup_request),
-    .request_lookup_index  (request_lookup_index),
+    .request_lookup_select (request_lookup_select),
     .request_lookup_line   (request_lookup_line),
     .eviction_lookup_index (eviction_lookup_index),
     .eviction_lookup_line  (eviction_lookup_line),

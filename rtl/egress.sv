@@ -31,7 +31,7 @@ module egress
   output logic [6:0]                            slot_lookup_index,
   input  logic [PARTIAL_TAG_BITS-1:0]           slot_lookup_tag,
   input  logic [3:0]                            slot_lookup_request,
-  output logic [3:0]                            request_lookup_index,
+  output logic [REQUESTS-1:0]                   request_lookup_select,  // one-hot
   input  logic [LINE_BITS-1:0]                  request_lookup_line,
   output logic [3:0]                            eviction_lookup_index,
   input  logic [LINE_BITS-1:0]                  eviction_lookup_line,
@@ -103,6 +103,7 @@ module egress
   logic [MERGE_LINES-1:0]                 stage_c_hit;
   logic [PARTIAL_TAG_BITS-1:0]            stage_c_tag;
   logic [3:0]                             stage_c_request;
+  logic [REQUESTS-1:0]                    stage_c_request_select;
   logic                                   wrapped;
   logic [LINE_BITS-1:0]                   fragment_line;
   logic [LINE_BITS-1:0]                   write_line;
@@ -320,6 +321,7 @@ module egress
     stage_c_hit <= stage_b_hit;
     stage_c_tag <= slot_lookup_tag;
     stage_c_request <= slot_lookup_request;
+    stage_c_request_select <= REQUESTS'(1) << slot_lookup_request;
   end
 
   always_comb begin
@@ -347,7 +349,7 @@ module egress
   // LINE REBUILD
   // A fragment's line is its request's first line plus at most 64, so its low 12 bits are the slot's partial
   // tag and the upper bits are the first line's, plus one where the low bits wrapped.
-  assign request_lookup_index = stage_c_request;
+  assign request_lookup_select = stage_c_request_select;
   assign eviction_lookup_index = {stage_c_slice, stage_c.id[1:0]};
   assign wrapped = stage_c_tag < request_lookup_line[PARTIAL_TAG_BITS-1:0];
   assign fragment_line = {request_lookup_line[LINE_BITS-1:PARTIAL_TAG_BITS] + (LINE_BITS - PARTIAL_TAG_BITS)'(wrapped),

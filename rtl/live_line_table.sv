@@ -38,7 +38,7 @@ module live_line_table
   input  logic [6:0]                  slot_lookup_index,
   output logic [PARTIAL_TAG_BITS-1:0] slot_lookup_tag,
   output logic [3:0]                  slot_lookup_request,
-  input  logic [3:0]                  request_lookup_index,
+  input  logic [REQUESTS-1:0]         request_lookup_select,   // one-hot
   output logic [LINE_BITS-1:0]        request_lookup_line,
   input  logic [3:0]                  eviction_lookup_index,   // {slice, top eviction id}
   output logic [LINE_BITS-1:0]        eviction_lookup_line
@@ -157,7 +157,14 @@ module live_line_table
   // EGRESS LOOKUP
   assign slot_lookup_tag = slot_tag[slot_lookup_index];
   assign slot_lookup_request = slot_request[slot_lookup_index];
-  assign request_lookup_line = request_line[request_lookup_index];
+
+  // The request's first line is read through a one-hot select, which egress registers decoded, so that each
+  // select bit reaches 34 registers rather than every index bit 544.
+  always_comb begin
+    request_lookup_line = '0;
+    for (int entry = 0; entry < REQUESTS; entry++)
+      request_lookup_line = request_lookup_line | (request_line[entry] & {LINE_BITS{request_lookup_select[entry]}});
+  end
   assign eviction_lookup_line = eviction_line[eviction_lookup_index];
 
 endmodule
