@@ -2,7 +2,7 @@
 SHELL := /bin/bash
 JOBS ?= 8
 
-.PHONY: test lock bench workload-seeds latency latency-bad early floorplan-check model signoff
+.PHONY: test lock bench workload-seeds rewrite-workload latency latency-bad early floorplan-check model signoff
 
 include flow/common/stages.mk
 -include flow/snoop_slice.mk
@@ -29,6 +29,14 @@ WORKLOAD_BENCH ?= build/signoff/bowerbird.bench/bench/obj/bench
 
 workload-seeds:
 	bash scripts/workload_seeds/run.sh $(WORKLOAD_BENCH) build/workload_seeds
+
+# The rewrite workload over seeds 1 to 8 on the same bench. A low figure is reported, and only a failed
+# run fails the target.
+REWRITE_WORK ?= build/rewrite_workload
+REWRITE_RUNS ?= 8
+
+rewrite-workload:
+	bash scripts/workload_seeds/run.sh $(WORKLOAD_BENCH) $(REWRITE_WORK) rewrite_workload 8 $(REWRITE_RUNS)
 
 # LATENCY
 # Splitter output register to the completion unit's result register, no snoop, no contention.

@@ -369,9 +369,10 @@ beat can reach the filter first while that beat waits in the ingress register
 for a slice credit, so victims follow the order of arrival at the slice.
 
 Once an update has waited 16 cycles with its slice able to take it, the block
-keeps every later beat of a line with the same partial tag away from the
-filter until the update is taken. It parks up to two such beats, and the mesh
-port goes on taking other beats meanwhile. A third such beat waits in the
+keeps every beat of a line with the same partial tag that has not yet left
+the ingress register, and every later one, away from the filter until the
+update is taken. It parks up to two such beats, and the mesh port goes on
+taking other beats meanwhile. A third such beat waits in the
 ingress register, which stops the mesh port until the update is taken. A
 parked or held beat does not hold the update back.
 The update is then applied to the filter ahead of those beats, although they

@@ -743,7 +743,10 @@ that beat, and the slice applies them in arrival order.
 
 Once an update has waited 16 cycles while its slice was ready, it starves.
 The splitter then parks every beat whose line has the update's partial tag,
-and every beat with the partial tag of a beat already parked. A parked beat
+including one that was already in the ingress register, and every beat with
+the partial tag of a beat already parked. A beat that cannot leave the
+ingress register, for want of a request entry or a slot, no longer holds the
+update either. A parked beat
 takes its slot, write-buffer line, live-line entry and request as any beat
 does, so the mesh port goes on with the beats behind it, but its fragment
 stays in one of two park registers. While the update starves, the live-line

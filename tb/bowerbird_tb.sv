@@ -151,6 +151,12 @@ module bowerbird_tb;
   longint window_awaiting_start = 0;
   longint window_awaiting_end = 0;
   int window_awaiting_peak = 0;
+  int window_taken [$];                  // beats taken by the end of each window cycle
+  int window_update_cycles = 0;          // window cycles with an update on offer
+  int stall_length = 0;                  // cycles since a refused beat was first offered
+  int window_stall_longest = 0;
+  int window_stall_end = -1;
+  int run_stall_longest = 0;
   logic [39:0] stream_pointer = 40'h01_0000_0000;
   int fresh_tag = 0;
   int beats_to_slice [SLICES] = '{default: 0};
@@ -292,6 +298,20 @@ module bowerbird_tb;
         board.snoop_seen(peers.accept_snoop(snoop_data, cycle), cycle);
       end
 
+      // Port stalls and update offers
+      if (first_ready_cycle >= 0 && requester.valid && !mesh_req_ready) begin
+        stall_length++;
+        if (stall_length > run_stall_longest)
+          run_stall_longest = stall_length;
+        if (window_start_cycle >= 0 && window_end_cycle < 0 && stall_length > window_stall_longest) begin
+          window_stall_longest = stall_length;
+          window_stall_end = cycle;
+        end
+      end else
+        stall_length = 0;
+      if (window_start_cycle >= 0 && window_end_cycle < 0 && tracker.valid)
+        window_update_cycles++;
+
       // East port
       if (tracker.valid && tracker_update_ready) begin
         if (trace)
@@ -322,6 +342,8 @@ module bowerbird_tb;
       end
       if (window_start_cycle >= 0 && window_end_cycle < 0 && peers.awaiting > window_awaiting_peak)
         window_awaiting_peak = peers.awaiting;
+      if (window_start_cycle >= 0 && (window_end_cycle < 0 || window_end_cycle == cycle))
+        window_taken.push_back(requester.beats_taken);
 
       // Next drive
       memory.drive(cycle, mem_ack_ready);
@@ -778,6 +800,148 @@ module bowerbird_tb;
         report_error($sformatf("%0d invalidate snoops awaited answers in the steady window, above the limit of %0d",
                                window_awaiting_peak, peers.awaiting_limit));
     end
+    $display("INFO peak of invalidate snoops awaiting answers over the run: %0d", peers.awaiting_peak);
+    $display("INFO filter sets left without an exact prediction: %0d", board.filter.uncertain_sets);
+  endtask
+
+  // TEST: REWRITE WORKLOAD
+  // The stream writes four 4 KB regions over and over, so a line is written
+  // again about every 256 cycles while its older write can still await
+  // answers for up to 463. Fills of the regions then wait behind those writes.
+  localparam int REWRITE_REGIONS = 4;
+  localparam logic [39:0] REWRITE_BASE = 40'h04_0000_0000;
+  int rewrite_fill_permille = 2;         // +fill_permille=N sets the fills per 1,000 full beats
+
+  // Fills are planned ahead of the beats as in the workload, but far more
+  // sparsely. Most of them wait behind a write of their line, and the updates
+  // after a held one wait with it, so a fill for 2 in 1,000 full beats and 6
+  // in 1,000 partial ones keeps an update on offer in about 30% of cycles.
+  function automatic void plan_rewrite_fills(mesh_request request);
+    int position;
+    int offer;
+    int sockets;
+    int socket;
+    bit partial;
+    presence_t chosen;
+    update_intent intent;
+    for (int beat = 0; beat < request.beats; beat++) begin
+      partial = request.enables[beat] != '1;
+      if (random.below(1000) >= (partial ? 3 : 1) * rewrite_fill_permille)
+        continue;
+      position = request.first_position + beat;
+      offer = position - random.range(40, 320);
+      if (partial || random.chance(45)) begin
+        intent = tracker.plan(request.line(beat), random.below(SOCKETS), UPDATE_OWNED_FILL, position, offer);
+        intent.modify_percent = partial ? 90 : 70;
+      end else begin
+        sockets = 1 + int'(random.chance(30)) + int'(random.chance(8));
+        chosen = '0;
+        for (int k = 0; k < sockets; k++) begin
+          socket = random.below(SOCKETS);
+          if (chosen[socket])
+            continue;
+          chosen[socket] = 1'b1;
+          void'(tracker.plan(request.line(beat), socket, UPDATE_SHARED_FILL, position, offer + k));
+        end
+      end
+    end
+  endfunction
+
+  function automatic void plan_rewrite_request();
+    int shape;
+    int offset;
+    int length;
+    logic [39:0] region;
+    bit coherent;
+    mesh_request request;
+    region = REWRITE_BASE + 40'(random.below(REWRITE_REGIONS) * 4096);
+    shape = random.below(100);
+    coherent = random.chance(90);
+    if (shape < 60) begin
+      offset = 0;
+      length = 4096;
+    end else if (shape < 75) begin
+      length = 64 * random.range(4, 63);
+      offset = 64 * random.range(0, 64 - length / 64);
+    end else begin
+      offset = 64 * random.range(0, 59) + random.range(1, 63);
+      length = random.range(256, 4096 - offset);
+    end
+    request = requester.add(region + 40'(offset), length, coherent);
+    if (coherent)
+      plan_rewrite_fills(request);
+  endfunction
+
+  // Fewest beats taken in any 1,000 cycles of the window
+  function automatic int lowest_window(output int start);
+    int lowest;
+    lowest = -1;
+    start = -1;
+    for (int i = 0; i + 1000 < window_taken.size(); i++)
+      if (lowest < 0 || window_taken[i + 1000] - window_taken[i] < lowest) begin
+        lowest = window_taken[i + 1000] - window_taken[i];
+        start = window_start_cycle + i + 1;
+      end
+    return lowest;
+  endfunction
+
+  task automatic test_rewrite_workload();
+    int total;
+    int rate;
+    int lowest;
+    int lowest_start;
+    int window_cycles;
+    int late_updates;
+    int longest_wait;
+    real awaiting_mean;
+    traffic_settings();
+    tracker.keep_history = 1;
+    tracker.background_percent = 0;
+    void'($value$plusargs("fill_permille=%d", rewrite_fill_permille));
+    repeat (1000)
+      plan_rewrite_request();
+    total = requester.beats_planned;
+    window_first_beat = 1500;
+    window_last_beat = total - 300;
+    start_up();
+    wait_beats(total, 56000);
+    drain(20000);
+    if (window_start_cycle < 0 || window_end_cycle <= window_start_cycle)
+      report_error("the steady window of the rewrite workload was never completed");
+    else begin
+      window_cycles = window_end_cycle - window_start_cycle;
+      rate = (window_last_beat - window_first_beat) * 1000 / window_cycles;
+      awaiting_mean = real'(window_awaiting_end - window_awaiting_start) / real'(window_cycles);
+      lowest = lowest_window(lowest_start);
+      $display("FIGURE fragments_per_kcycle %0d", rate);
+      $display("INFO steady window: %0d beats in %0d cycles from cycle %0d", window_last_beat - window_first_beat,
+               window_cycles, window_start_cycle);
+      $display("INFO lowest 1000-cycle window: %0d beats from cycle %0d", lowest, lowest_start);
+      $display("INFO longest mesh port stall in the window: %0d cycles, ending at cycle %0d", window_stall_longest,
+               window_stall_end);
+      $display("INFO update on offer in %0d%% of window cycles", window_update_cycles * 100 / window_cycles);
+      $display("INFO invalidate snoops awaiting answers in the window: peak %0d, mean %0.1f", window_awaiting_peak,
+               awaiting_mean);
+      $display("INFO invalidate snoops answered early: %0d of %0d", peers.early_answered, board.invalidate_snoops);
+
+      // The figure holds only while at most the limit awaits answers
+      if (window_awaiting_peak > peers.awaiting_limit)
+        report_error($sformatf("%0d invalidate snoops awaited answers in the steady window, above the limit of %0d",
+                               window_awaiting_peak, peers.awaiting_limit));
+    end
+
+    // Updates that starved
+    late_updates = 0;
+    longest_wait = 0;
+    foreach (tracker.history[i])
+      if (tracker.history[i].taken_cycle - tracker.history[i].offer_cycle > 16) begin
+        late_updates++;
+        if (tracker.history[i].taken_cycle - tracker.history[i].offer_cycle > longest_wait)
+          longest_wait = tracker.history[i].taken_cycle - tracker.history[i].offer_cycle;
+      end
+    $display("INFO updates waiting over 16 cycles: %0d of %0d, longest %0d cycles", late_updates,
+             tracker.history.size(), longest_wait);
+    $display("INFO longest mesh port stall over the run: %0d cycles", run_stall_longest);
     $display("INFO peak of invalidate snoops awaiting answers over the run: %0d", peers.awaiting_peak);
     $display("INFO filter sets left without an exact prediction: %0d", board.filter.uncertain_sets);
   endtask
@@ -2849,6 +3013,7 @@ module bowerbird_tb;
   task automatic run_test(string name);
     case (name)
       "workload": test_workload();
+      "rewrite_workload": test_rewrite_workload();
       "bist": begin
         test_bist();
         core_reset_assert();

@@ -299,8 +299,12 @@ package bench_scoreboard;
         return;
       state = state_of(intent.line);
       prune_evictions(state);
+      // Once the update has waited 16 cycles, a beat that may still be in the
+      // ingress register (the last one taken) and every beat taken after the
+      // 16 cycles reach the filter after it.
       foreach (state.pending[i])
-        if (state.pending[i].snoop == null && state.pending[i].cycle - intent.offer_cycle >= 16)
+        if (state.pending[i].snoop == null && cycle - intent.offer_cycle >= 16 &&
+            (state.pending[i].cycle - intent.offer_cycle >= 16 || state.pending[i].number == beats - 1))
           held.push_back(state.pending[i]);
         else
           report_error($sformatf("update of line %h taken while the write of its beat from cycle %0d is live",

@@ -179,6 +179,7 @@ protocol models.
 | `make test` | the landing checks (also run by `.ci/run`): locked limits, the four-state reset check and the latency script (each with its failing case), design description, bench, mutants and coverage at both levels, the slice through placement with its early sign-off and floorplan check (and the check's failing case), the top's synthesis on the placed slice's views and its early sign-off |
 | `make bench` | `signoff run --only lock,design,bench` at both levels |
 | `make workload-seeds` | the workload run over seeds 1 to 40 on the bench that `make bench` leaves, with the mean, the lowest and the seeds below 1,000 |
+| `make rewrite-workload` | the rewrite workload (writes of 256 bytes to 4 KB over four regions written again while older writes of them await answers, with fills of their lines) over seeds 1 to 8 on the same bench, with each seed's figure, lowest 1,000-cycle window and longest mesh port stall, and the mean; it fails only on a failed run |
 | `make slice-place`, `make slice-abstract` | the slice through placement, and through routing to its LEF and per-corner Liberty |
 | `make slice-placed-views` | the placed slice's LEF and Liberty, for the top's early stages |
 | `make top-place TOP_SLICE_DIR=build/snoop_slice/placed_views` | the top through placement on the placed slice's views |
