@@ -22,63 +22,47 @@ spine.
 
 ## Status
 
-Both levels pass sign-off on their own layouts (`SIGNOFF PASS`), but the
-design is **not released**: the message model has found a deadlock of the
-west response port that the RTL does not prevent (design review R38, below),
-so the RTL needs one more change, and two own checks (BIST drop, port
-budgets of one slice copy) miss. No run of `make signoff` from a clean
-checkout has been recorded, and release 1.0 has not been made.
+The design is **not released**. The RTL at this commit mends two faults found
+at the ports of the signed-off design: the west response port's deadlock
+behind an eviction whose dirty answer came before a stale target's clean one
+(design review R38), and the mesh port's stall behind an update that starved
+behind a write of its line awaiting its peer answers (R43). Egress now writes
+a dirty answer to a back-invalidate south as soon as it is in the merge
+buffer, and the splitter parks up to two beats of a starving update's partial
+tag beside the mesh port instead of holding them in it (commits a164aba and
+a7cb021). The slice's RTL did not change, so slice-route-15 stands; the top
+needs a new layout on this RTL, which is top-route-11 (below). The layouts
+signed off before the mends are those of commit 945b52b.
 
-- The RTL has six fragment credits a slice with a 10-entry input queue and a
-  head register (commits e077420 and fc2f711). A hit whose line has an
-  eviction or an older fragment ahead of it in its slice holds its snoop
-  back until nothing of the line is ahead, and a fragment behind an older
-  one of its line takes a fragment-queue entry at once instead of waiting
-  at the head of the input queue (commits 83ab487 and 3d86e2d). The first
-  mends a deadlock of the west response port, the second a stall of the
-  mesh port for a whole peer round trip. The register crossing's answer
-  registers have no core reset and the crossing offers no access while the
-  core is in reset (commit 4f0a6ea), so that an APB access that ends in a
-  core reset carries the core's answer. The specification's "Floorplan"
-  section lists every change made after the RTL freeze.
-- The slice, `snoop_slice`, is **signed off** on the current RTL and bench
-  (`SIGNOFF PASS`, 29 passed, layout slice-route-15 of commit 5d74408, 3
-  threads, sign-off run at 4b44681): setup +11.7 ps, hold +16.3 ps,
-  port-register skew 10.7 of 50 ps, worst slew 305.3 of 320 ps, utilization
-  55.01%, IR drop 0.39%, mutants 29 of 30, 99.6% of lines and 99.1% of
-  branches. Its drop with every macro in BIST (1.035% and 1.171% against
-  1.0%) is a miss of the project's own check.
-- The top, `bowerbird`, on the current RTL and slice-route-15's views
-  (top-route-10, 12 threads): global route at +14.5 ps, detailed route to 0
-  violations, then the ECO stage (333 hold buffers, 16 slew buffers, 16
-  cells sized, a second route of every signal net to 0 violations) at
-  setup +11.5 ps, hold +6.8 ps and no slew. Its sign-off run (recorded)
-  passed every check but DRC, with setup +11.5 ps, hold +6.8 ps, port-register skew
-  43.8 of 50 ps, worst slew 318.9 of 320 ps and IR drop 1.924% and 1.897%.
-  Its first run found 7 DRC markers of V7.AUX.1 at the slices' edges,
-  where pdngen put V7 arrays into a 30 nm overlap of M7 and M8. The final
-  stage now removes such vias (44 of them), and the run on that final
-  database is **`SIGNOFF PASS`** (29 passed, recorded in
-  `runs/signoff.csv`), with DRC clean in the 165 of 825 windows that the
-  deck reads.
+- The slice, `snoop_slice`, layout slice-route-15 (commit 5d74408's slice
+  RTL, 3 threads): setup +11.7 ps, hold +16.3 ps, port-register skew 10.7 of
+  50 ps, worst slack figures and IR drop as in its last sign-off run, which
+  passed at 945b52b (`SIGNOFF PASS`, 29 passed). Its sign-off run on this
+  commit's bench has not yet passed: the first, on an earlier state of the
+  mends, was stopped in its routing check when the top's flow was restarted,
+  and reported 27 of 30 mutants caught.
+- The top, `bowerbird`, run top-route-11 on this RTL and slice-route-15's
+  views (12 threads): placement repaired to -1.4 ps, global route with no
+  overflow (27.63% usage) at -14.3 ps setup (one endpoint) and +9.8 ps hold;
+  detailed route, ECO stage, final stage and sign-off not yet run. The
+  layout that passed sign-off, top-route-10, is of commit 8f8b99a's RTL.
+- The fragment throughput target is met on the workload (1,000 fragments
+  per 1,000 cycles on the default seed; seeds 1 to 40 mean 999.95, lowest
+  999) but **missed** on the rewrite workload (`make rewrite-workload`, mean
+  982.38, lowest 1,000-cycle window 475), where a third beat of a starving
+  update's partial tag still waits in the ingress register (R45).
 - The top's supply drop is judged by sign-off at the bumps and by the own
   check `make top-ir`, which takes each slice's current at its pins as the
   slice's own solution spreads it, since sign-off takes it at the centre of
-  each slice pin. With the old checkerboard of bumps the own check read
-  2.18% and 2.51% at the die's corners, so the bumps now alternate up each
-  column, 35 a rail (`make top-bumps`): 1.901% and 1.829%.
+  each slice pin. The bumps alternate up each column, 35 a rail (`make
+  top-bumps`).
 - The ECO stage no longer writes a database after an extraction (commit
-  9b96c8e), and after a repair it routes every signal net again; top-route-10
-  kept all 90,574 router patches of that route (`make eco-patches`). The
+  9b96c8e), and after a repair it routes every signal net again. The
   earlier touched-nets mode, which slice-eco-2 and top-eco-8 ran, is at
   commit 9909fe8.
 
 Each level's flow runs on a thread count pinned in its own flow file (the
 slice on 3, the top on 12), since the detailed route's result depends on it.
-top-route-10's database was built before the bump points left the
-power-grid hook (which changes no database but the hook's hash), and its
-final stage was run again by `make top-final-trial` for the sliver vias; a
-clean build runs every stage on the current files.
 
 ### Targets
 
@@ -87,7 +71,7 @@ own check has measured stand in `signoff/pending`.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Fragment throughput (workload: writes of about 4 KB, every seventh request a write of 1 to 128 bytes, peers answering after 260 to 463 cycles, memory after 10 to 60) | at least 1,000 per 1,000 cycles, at most 64 snoops awaiting answers | 1,000 on the default seed; seeds 1 to 40 mean 999.98, lowest 999 (seed 2, a slice's fragment credits while a fill holds its issue); 65 beats behind a write awaiting a 300-cycle answer taken in 65 cycles (bench `line_waits`) | bench at 5d74408; `make workload-seeds` | met in simulation; sustained writes over regions written again while a write of them awaits answers not run |
+| Fragment throughput (workload: writes of about 4 KB, every seventh request a write of 1 to 128 bytes, peers answering after 260 to 463 cycles, memory after 10 to 60; rewrite workload: writes of 256 bytes to 4 KB over four regions written again while older writes of them await answers, fills of their lines on offer in about 30% of cycles) | at least 1,000 per 1,000 cycles, at most 64 snoops awaiting answers | workload 1,000 on the default seed, seeds 1 to 40 mean 999.95, lowest 999 (seeds 2, 4 and 27); 66 beats behind a starving update taken in 66 cycles (bench `line_waits`); rewrite workload mean 982.38 over seeds 1 to 8, lowest 1,000-cycle window 475 | bench at 90f2fe4; `make workload-seeds`; `make rewrite-workload` | met on the workload, **missed** on the rewrite workload (R45) |
 | No-snoop latency | at most 7 cycles | 6 cycles at every slice | `make latency` at 3d86e2d | met |
 | BIST over all 41 macros | at most 4,000 cycles | 2,565 cycles, all pass | bench bist | met |
 | Setup at SS, 5% OCV, 30 ps uncertainty | 0 ps | slice-route-15 +11.7 ps; top-route-10 +11.5 ps | sign-off runs | met |
@@ -113,13 +97,17 @@ specification's estimates, so every power and IR figure is an estimate.
 
 ### Open
 
-- the design fault R38 of the design review: an eviction that a sharer's
-  owned fill has passed can take a merge line with the new owner's dirty
-  answer while its stale target's clean answer waits, and four such
-  evictions stop the west response port for good. The message model finds
-  it (run `messages_dirty_back_answer_first`), and its passing run takes
-  such a dirty answer last. No bench case reproduces it yet and the RTL has
-  no mend, so both levels need a new layout or an ECO after the mend;
+- the top's layout on this RTL (top-route-11): its detailed route, ECO
+  stage, final stage and sign-off, and the slice's sign-off run on this
+  commit's bench. Until they pass, the sign-off figures in the table are
+  those of the layouts of commit 945b52b's RTL (top-route-10 and
+  slice-route-15);
+- the rewrite workload's throughput (R45): a third beat of a starving
+  update's partial tag waits in the ingress register, and parked beats keep
+  their requests live, so the 16 request entries can run out;
+- a second eviction's writeback can reach memory before a noncoherent write
+  of its line parked behind the first eviction (R42), which no bench case
+  or model run makes;
 - DRC of the top reads 165 of its 825 windows in each sign-off run; the
   other windows have not been read since the sliver vias were removed. Of
   the own checks on top-route-10, only `top-ir` and `bist-ir` ran again
