@@ -82,6 +82,7 @@ module egress
   logic [MERGE_LINES-1:0]                 writeback_busy;      // line granted and not yet released
   logic [MERGE_LINES-1:0]                 writeback_ready;
   logic [1:0]                             writeback_line;
+  logic [7:0]                             writeback_key;
   logic                                   writeback_grant;
   result_entry_t                          writeback_entry;
   logic [1:0]                             writeback_slice;
@@ -191,17 +192,17 @@ module egress
   // others. Its eviction can still await a clean answer from a target that the read tracker invalidated when
   // a fill passed the eviction, and the merge line would otherwise be held until that answer, which
   // snoop_rsp_ready can hold off. The preferred slice goes first because it is the one near its fragment limit.
-  always_comb begin
-    for (int entry = 0; entry < MERGE_LINES; entry++)
-      writeback_ready[entry] = merge_valid[entry] && !writeback_busy[entry] && merge_key[entry][7];
+  for (genvar entry = 0; entry < MERGE_LINES; entry++) begin : writeback_line_ready
+    assign writeback_ready[entry] = merge_valid[entry] && !writeback_busy[entry] && merge_key[entry][7];
   end
 
   assign writeback_line = writeback_ready[0] ? 2'd0 : writeback_ready[1] ? 2'd1 : writeback_ready[2] ? 2'd2 : 2'd3;
+  assign writeback_key = merge_key[writeback_line];
   assign writeback_grant = writeback_ready != '0 && credit_held && !eligible[preferred];
-  assign writeback_slice = merge_key[writeback_line][3:2];
+  assign writeback_slice = writeback_key[3:2];
   assign writeback_entry.eviction = 1'b1;
   assign writeback_entry.dirty = 1'b1;
-  assign writeback_entry.id = {5'd0, merge_key[writeback_line][1:0]};
+  assign writeback_entry.id = {5'd0, writeback_key[1:0]};
 
   always_ff @(posedge clk) begin
     for (int entry = 0; entry < MERGE_LINES; entry++) begin

@@ -95,11 +95,9 @@ module splitter
   assign tag = beat_line[PARTIAL_TAG_BITS-1:0];
   assign ready = beat_valid && spare_valid && !(beat_first && request_full);
 
-  always_comb begin
-    divert = starving && tag == starving_tag;
-    for (int entry = 0; entry < 2; entry++)
-      divert = divert || (parked_valid[entry] && parked_line[entry][PARTIAL_TAG_BITS-1:0] == tag);
-  end
+  assign divert = (starving && tag == starving_tag)
+                  || (parked_valid[0] && parked_line[0][PARTIAL_TAG_BITS-1:0] == tag)
+                  || (parked_valid[1] && parked_line[1][PARTIAL_TAG_BITS-1:0] == tag);
 
   assign park_slice = parked_line[0][3:2];
   assign park_send = parked_valid[0] && !(starving && parked_line[0][PARTIAL_TAG_BITS-1:0] == starving_tag)
