@@ -2665,6 +2665,129 @@ module bowerbird_tb;
     end
   endtask
 
+  // Hits of slice 0 await their answers for 300 cycles, so slice 0 has the
+  // most fragments outstanding and egress names it first while it has no
+  // result to send. One-line writes of slices 1 and 3, offered one at a
+  // time, must still go south at once through the round robin.
+  task automatic writes_beside_waiting_slice();
+    localparam int HELD = 8;
+    localparam int BOUND = 30;           // cycles from the beat to its memory write
+    line_t held [$];
+    line_t line;
+    update_intent intent;
+    int snoops_before;
+    int taken_cycle;
+    int longest;
+    for (int k = 0; k < HELD; k++) begin
+      held.push_back(line_of(0, 4 * k, 24'h0f2000));
+      intent = tracker.add(held[k], 1 + k % 4, UPDATE_SHARED_FILL);
+      peers.line_latency[held[k]] = 300;
+    end
+    wait_taken(intent, 400, "fills of the lines that slice 0 holds");
+    wait_cycles(40);
+    snoops_before = board.invalidate_snoops;
+    foreach (held[k])
+      void'(requester.add(address_of(held[k]), 64, 1));
+    for (int i = 0; i < 200 && board.invalidate_snoops - snoops_before < HELD; i++)
+      @(negedge clk);
+    if (board.invalidate_snoops - snoops_before != HELD)
+      report_error($sformatf("%0d invalidate snoops for the %0d lines that slice 0 holds",
+                             board.invalidate_snoops - snoops_before, HELD));
+
+    // Slices 1 and 3 in turn
+    longest = 0;
+    for (int k = 0; k < 6; k++) begin
+      line = line_of((k % 2 == 0) ? 1 : 3, 4 * k + 1, 24'h0f2100);
+      void'(requester.add(address_of(line, 8), 16, 0));
+      wait_beats(requester.beats_planned, 100);
+      taken_cycle = cycle;
+      for (int i = 0; i < BOUND && board.state_of(line).writes.size() == 0; i++)
+        @(negedge clk);
+      if (board.state_of(line).writes.size() == 0)
+        report_error($sformatf("write of line %h in slice %0d not sent within %0d cycles while slice 0 awaits answers",
+                               line, slice_of(line), BOUND));
+      else if (board.state_of(line).writes[0].cycle - taken_cycle > longest)
+        longest = board.state_of(line).writes[0].cycle - taken_cycle;
+    end
+    $display("INFO writes beside a slice that awaits answers: longest %0d cycles from beat to memory write", longest);
+    foreach (held[k])
+      if (board.state_of(held[k]).writes.size() != 0)
+        report_error($sformatf("line %h of slice 0 written before its held answer", held[k]));
+    drain(3000);
+    foreach (held[k])
+      peers.line_latency.delete(held[k]);
+  endtask
+
+  // A second write of a line reaches the slice while the hit ahead of it
+  // retires. Eleven more hits of the slice hold entries 1 to 11, so the hit
+  // takes entry 0 and the second write entry 12. The hit is answered a fixed
+  // time after its invalidate, and the second write is offered one cycle
+  // later in each round, so that its entry is allocated before, in and after
+  // the cycle in which the hit retires. Each round writes a fresh 4 KB block.
+  task automatic follower_at_retiring_hit(int slice);
+    localparam int ROUNDS = 12;
+    localparam int ANSWER = 90;          // socket 6 answers the hit this late
+    localparam int LEAD = 10;            // offer of the second write ahead of the answer
+    localparam int HOLD = ANSWER + 40;   // the other hits are answered this late
+    logic [39:0] base;
+    line_t line;
+    line_t others [$];
+    update_intent intent;
+    mesh_request block;
+    mesh_request second;
+    snoop_record invalidate;
+    int offer_cycle;
+    peers.socket_latency[6] = ANSWER;
+    peers.exact_socket_latency = 1;
+    for (int round = 0; round < ROUNDS; round++) begin
+      base = {24'h0f3000 + 24'(slice), 4'(round), 12'h000};
+      line = line_of(slice, 16 * round, tag_of(base[39:6]));
+      others.delete();
+      for (int n = 1; n < 12; n++)
+        others.push_back(line_of(slice, 16 * round + n, tag_of(base[39:6])));
+      void'(tracker.add(line, 6, UPDATE_SHARED_FILL));
+      foreach (others[k]) begin
+        intent = tracker.add(others[k], 1 + k % 4, UPDATE_SHARED_FILL);
+        peers.line_latency[others[k]] = HOLD;
+      end
+      wait_taken(intent, 400, "fills of the block");
+      wait_cycles(40);
+
+      block = requester.add(base, 4096, 1);
+      for (int i = 0; i < 200 && snoop_since(line, 6, 0) == null; i++)
+        @(negedge clk);
+      invalidate = snoop_since(line, 6, 0);
+      if (invalidate == null) begin
+        report_error($sformatf("round %0d: the write of line %h sent no invalidate", round, line));
+        break;
+      end
+      if (invalidate.tag[7:3] != 5'd0)
+        report_error($sformatf("round %0d: the hit of line %h took fragment-queue entry %0d, not 0", round, line,
+                               invalidate.tag[7:3]));
+      wait_cycles(invalidate.cycle + ANSWER - LEAD + round - cycle);
+      if (requester.pending.size() != 0)
+        report_error($sformatf("round %0d: the 4 KB write was still being taken at the offer", round));
+      offer_cycle = cycle;
+      second = requester.add(address_of(line, 16), 32, 1);
+      for (int i = 0; i < 200 && board.state_of(line).writes.size() < 2; i++)
+        @(negedge clk);
+      foreach (others[k]) begin
+        invalidate = snoop_since(others[k], 1 + k % 4, 0);
+        if (invalidate == null || invalidate.tag[7:3] != 5'(k + 1) || invalidate.cycle + HOLD < offer_cycle + 20)
+          report_error($sformatf("round %0d: line %h did not hold fragment-queue entry %0d until the offer", round,
+                                 others[k], k + 1));
+      end
+      expect_writes(line, 2, $sformatf("round %0d: hit and second write of one line", round));
+      expect_memory(line, merge_bytes(block.data[4 * slice], second.data[0], byte_range(16, 47)),
+                    $sformatf("round %0d: hit and second write of one line", round));
+      drain(1000);
+      foreach (others[k])
+        peers.line_latency.delete(others[k]);
+    end
+    peers.socket_latency.delete(6);
+    peers.exact_socket_latency = 0;
+  endtask
+
   task automatic test_line_waits();
     int west_credits;
     directed_settings();
@@ -2703,6 +2826,8 @@ module bowerbird_tb;
       chains_over_queue_entries(round);
     for (int slice = 0; slice < SLICES; slice++)
       chains_at_top_entries(slice);
+    writes_beside_waiting_slice();
+    follower_at_retiring_hit(2);
     expect_exact("line_waits");
   endtask
 
