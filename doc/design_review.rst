@@ -1216,3 +1216,17 @@ In these cases no fault was found:
        changed.
      - ``make rewrite-workload`` (reports the figure and does not fail on
        it); throughput target listed as a miss
+   * - R46
+     - The slice's mutant run leaves alive bit 1 of ``entry_dirty`` stuck at
+       1 where the eviction buffer reads the retiring entry's dirty flag, so
+       a clean eviction retiring from entry 1 reports ``result_dirty`` at
+       the slice's result port. Egress no longer reads an eviction result's
+       dirty flag, since the eviction's dirty line leaves from the merge
+       buffer as soon as it is in, and the completion unit only registers
+       it, so no port of the top changes. Sign-off's bench may not reach
+       inside the design, and a copy of the RTL with the fault passes all 12
+       runs.
+     - minor
+     - None. The slice's port still reports the flag as its interface
+       states.
+     - none; the mutant stays a survivor of the slice's run

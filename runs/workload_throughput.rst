@@ -594,3 +594,101 @@ cycle in the window. What remains:
   in the slice router.
 - The slice's layout, timing and scan chains at 10 input-queue entries, and
   the gate simulations, are still to be run.
+
+Starvation park and the rewrite workload
+----------------------------------------
+
+The starvation hold let one beat of a starving update's partial tag pass and
+held the next in the ingress register until the update was taken. Behind a
+write awaiting a 300-cycle answer, two 1-byte writes of the update's partial
+tag and a 4 KB write of other lines took 346 to 347 cycles for 66 beats. At
+a164aba the splitter parks up to two such beats beside the mesh port, and the
+bench case in ``line_waits`` takes the 66 beats in 66 cycles in each of its
+three forms (other lines of the partial tag, the line itself noncoherent, the
+line itself coherent).
+
+The egress change of the same commit, which writes an eviction's dirty line
+south as soon as it is in, first gave the eviction's result a stage-A slot of
+its own. The workload's default seed then read 998 (12,531 beats in 12,546
+cycles), and with the result released beside the grant it reads 1,000 again.
+
+The rewrite workload (``make rewrite-workload``) sends 1,000 requests of 256
+bytes to 4 KB over four 4 KB regions, each line written again about every
+256 cycles while peers answer after 260 to 463 cycles, with fills of the
+written lines on offer in about 30% of cycles. Seeds 1 to 8, bench at
+90f2fe4 and on the RTL before the park:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Seed
+     - Parked (90f2fe4)
+     - Lowest window
+     - Longest stall
+     - Held (before a164aba)
+     - Lowest window
+     - Longest stall
+   * - 1
+     - 983
+     - 757
+     - 187
+     - 964
+     - 540
+     - 223
+   * - 2
+     - 981
+     - 797
+     - 125
+     - 962
+     - 716
+     - 284
+   * - 3
+     - 990
+     - 826
+     - 171
+     - 979
+     - 504
+     - 223
+   * - 4
+     - 980
+     - 785
+     - 212
+     - 951
+     - 599
+     - 239
+   * - 5
+     - 967
+     - 475
+     - 302
+     - 944
+     - 446
+     - 358
+   * - 6
+     - 983
+     - 821
+     - 175
+     - 962
+     - 631
+     - 252
+   * - 7
+     - 984
+     - 817
+     - 180
+     - 972
+     - 776
+     - 224
+   * - 8
+     - 991
+     - 867
+     - 131
+     - 970
+     - 655
+     - 325
+
+The means are 982.38 and 963.00. At most 6 snoops awaited answers, so the
+throughput target applies, and it is missed (design review R45). A probe
+bound into the splitter in scratch builds, not kept, classified the refused
+cycles: before the park every one was the starvation hold; with the park the
+longest stall is a third beat of the partial tag waiting in the ingress
+register in 7 of 8 seeds, and a full request tracker in seed 6 (45 to 535
+refused cycles a seed), because parked beats keep their requests live.

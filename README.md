@@ -139,10 +139,10 @@ specification's estimates, so every power and IR figure is an estimate.
   least two reset edges, so no input tells them apart, but sign-off did not
   prove them equivalent. In the slice, the fragment queue's snoop-index
   compare with bit 4 stuck at 0 at entry 13, which changes no output by a
-  SAT and a k-induction proof that are not kept (design review R40);
-- the sustained workload of 256-byte to 4 KB writes over regions written
-  again while a write of them awaits answers, which read 986 to 996
-  fragments per 1,000 cycles before commit 3d86e2d, has not been run again;
+  SAT and a k-induction proof that are not kept (design review R40), and
+  the eviction buffer's dirty flag of entry 1 stuck at 1, which no port of
+  the top shows since egress no longer reads an eviction result's dirty
+  flag (R46);
 - functional sign-off holds `scan_enable` and `test_mode` constant in each
   mode, so the enable's own transition is timed in no mode; the slice's flow
   times its paths at the 10 ns shift period, which the scan shift run
