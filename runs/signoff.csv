@@ -23,7 +23,7 @@ snoop_slice,excepted_endpoints,0
 snoop_slice,exceptions,5
 snoop_slice,hold_slack_ns,0.016266
 snoop_slice,period_ns,1
-snoop_slice,power_mw,46.6509
+snoop_slice,power_mw,46.6585
 snoop_slice,setup_slack_ns,0.011732
 snoop_slice,synth_cells,29770
 snoop_slice,timed_endpoints,32700
