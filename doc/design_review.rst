@@ -1211,9 +1211,10 @@ In these cases no fault was found:
        since parked beats keep their requests live.
      - serious
      - None yet. Before the park registers the same seeds read 963.00
-       (lowest window 446, longest stall 358). More park registers would
-       cover the third beat; the request tracker's 16 entries are not
-       changed.
+       (lowest window 446, longest stall 358). A probe with 4 park entries,
+       not kept, read 990.13, and the 16 request entries, which complete
+       in arrival order, then set the rate (runs record "Starvation park
+       and the rewrite workload").
      - ``make rewrite-workload`` (reports the figure and does not fail on
        it); throughput target listed as a miss
    * - R46

@@ -692,3 +692,15 @@ cycles: before the park every one was the starvation hold; with the park the
 longest stall is a third beat of the partial tag waiting in the ingress
 register in 7 of 8 seeds, and a full request tracker in seed 6 (45 to 535
 refused cycles a seed), because parked beats keep their requests live.
+
+A probe in scratch copies of the RTL, not kept, made the park a queue of 4
+and of 8 entries with the same order rules (at 2 entries it reproduced the
+figures above exactly). All 12 runs passed on seed 1 at both depths. The
+rewrite workload's seeds 1 to 8 then read a mean of 990.13 at 4 entries
+(lowest window 745, longest stall 253 cycles) and 988.63 at 8, where at most
+5 entries were ever used. With 4 entries 84% of the stalled cycles have all
+16 request entries live, 2% a full park and 13% a parked beat sent ahead of
+the ingress register: requests complete in arrival order, and parked beats
+keep theirs open while the update waits on the same peer round trip. Yosys's
+generic counts of the splitter and the live-line table together grow by 742
+cells at 4 entries and 2,824 at 8. No timing was run on the probe.
