@@ -850,6 +850,39 @@ core.
      - n/a
      - 81,102
      - :doc:`closure`
+   * - top-place-19
+     - ``bowerbird``
+     - a164aba before its beat compare was registered
+     - the top from synthesis to placement on the mended RTL and slice-route-15's views (12 threads), stopped in its tree stage; fails at ``tracker_update_ready`` from the update router's combinational beat compare
+     - -22.5 (placement)
+     - -35
+     - not read
+     - not run
+     - not run
+     - 81,102
+     - :doc:`closure`
+   * - top-place-20
+     - ``bowerbird``
+     - a164aba
+     - as top-place-19 with the beat compare registered, stopped in its tree stage; fails on ``mem_wr_command`` from egress's first-line lookup, whose 4-bit index fanned out to 544 select inputs
+     - -115.3 (placement)
+     - -1,668
+     - not read
+     - not run
+     - not run
+     - 81,102
+     - :doc:`closure`
+   * - top-route-11
+     - ``bowerbird``
+     - a7cb021 (RTL rewritten in equivalent form at 12fa3a8)
+     - the top from synthesis on slice-route-15's views (12 threads) with the one-hot first-line select; placement -1.4 ps, tree -40.6 ps (472 endpoints at the west snoop port register), global route -14.3 ps on one endpoint with 784 hold buffers; detailed route and ECO stage under way when this was written
+     - -14.3 (global route)
+     - -14
+     - +9.8
+     - 0 (27.63%)
+     - not run
+     - 81,102
+     - :doc:`closure`
    * - top-cts-gates-1
      - ``bowerbird``
      - ec59af7 (branch ``clock-gate-split``)
