@@ -75,6 +75,12 @@ top-final: top-eco
 top-final-trial:
 	$(TOP_ORFS) do-finish do-gds
 
+# The eco stage outside the stages, on a build whose earlier stamps no longer match the sources, which
+# make top-eco would rebuild from synthesis.
+.PHONY: top-eco-trial
+top-eco-trial:
+	{ [ -f $(TOP_UNREPAIRED) ] || cp $(TOP_WORK)/results/5_route.odb $(TOP_UNREPAIRED); } && $(TOP_ECO)
+
 # The slice's abstract comes from its own flow.
 $(TOP_SLICE_FILES):
 	$(MAKE) slice-abstract
