@@ -34,18 +34,27 @@ a7cb021). The slice's RTL did not change, so slice-route-15 stands; the top
 needs a new layout on this RTL, which is top-route-11 (below). The layouts
 signed off before the mends are those of commit 945b52b.
 
-- The slice, `snoop_slice`, layout slice-route-15 (commit 5d74408's slice
-  RTL, 3 threads): setup +11.7 ps, hold +16.3 ps, port-register skew 10.7 of
-  50 ps, worst slack figures and IR drop as in its last sign-off run, which
-  passed at 945b52b (`SIGNOFF PASS`, 29 passed). Its sign-off run on this
-  commit's bench has not yet passed: the first, on an earlier state of the
-  mends, was stopped in its routing check when the top's flow was restarted,
-  and reported 27 of 30 mutants caught.
-- The top, `bowerbird`, run top-route-11 on this RTL and slice-route-15's
-  views (12 threads): placement repaired to -1.4 ps, global route with no
-  overflow (27.63% usage) at -14.3 ps setup (one endpoint) and +9.8 ps hold;
-  detailed route, ECO stage, final stage and sign-off not yet run. The
-  layout that passed sign-off, top-route-10, is of commit 8f8b99a's RTL.
+- The slice, `snoop_slice`, is **signed off** on this RTL and bench
+  (`SIGNOFF PASS`, 28 passed, recorded; layout slice-route-15 of commit
+  5d74408's slice RTL, 3 threads, sign-off run at 3fb2d77): setup +11.7 ps,
+  hold +16.3 ps, port-register skew 10.7 of 50 ps, utilization 55.01%, IR
+  drop 0.385%, mutants 28 of 30 and 20 of 20 in control logic, 99.59% of
+  lines and 99.10% of branches. Its drop with every macro in BIST (1.035%
+  and 1.171% against 1.0%) is a miss of the project's own check.
+- The top, `bowerbird`, is **not signed off** on this RTL. Its layout
+  top-route-11 (slice-route-15's views, 12 threads) placed at -1.4 ps and
+  reached its global route with no overflow (27.63% usage) at -14.3 ps
+  setup on one endpoint and +9.8 ps hold; its detailed route, ECO stage,
+  final stage and sign-off had not ended when this was written. Its
+  function checks pass on this RTL (bench 12 of 12, mutants 28 of 30 and 20
+  of 20, 99.82% of lines and 99.41% of branches, in `make test`). The top
+  that passed sign-off, top-route-10, is of commit 8f8b99a's RTL, before
+  the mends. top-route-11 was synthesized from commit a7cb021's RTL, which
+  commit 12fa3a8 rewrote in an equivalent form for Icarus Verilog, so its
+  later stages run outside the stage stamps (`make top-eco-trial`, `make
+  top-final-trial`). Sign-off's `rtl` check judges a netlist against the
+  current RTL, and has not yet run on this one; a clean build from this
+  commit synthesizes again and has not been run.
 - The fragment throughput target is met on the workload (1,000 fragments
   per 1,000 cycles on the default seed; seeds 1 to 40 mean 999.95, lowest
   999) but **missed** on the rewrite workload (`make rewrite-workload`, mean
