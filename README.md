@@ -96,8 +96,8 @@ own check has measured stand in `signoff/pending`.
 | Flat timing | 0 ps in every mode and corner | setup +11.51 ps, hold +15.85 ps at SS and +6.81 ps at FF in func, bist and shift | `make flat-timing` on slice-route-15 and top-route-10 | met |
 | Slice port budgets | within the slice's budgets, slice side within 10 ps of the slice alone | top-side budgets met; 20 input pins of `u_slice_nw` at SS off by up to 23.2 ps (`rst_n`) | `make port-budgets` on slice-route-15 and top-route-10 | open |
 | Control outputs after reset | never unknown | none unknown | `make reset-xcheck` at 4f0a6ea and 3d86e2d | met |
-| Mutants caught | 26 of 30, 14 of 20 in control logic | slice 29 and 20, top 28 and 20 | sign-off `mutants` | met |
-| Coverage | 90% of lines and branches | slice 99.6% and 99.1%, top 99.8% and 99.4% | sign-off `coverage` | met |
+| Mutants caught | 26 of 30, 14 of 20 in control logic | slice 28 and 20, top 28 and 20 | slice sign-off at 3fb2d77; top `make test` at 3fb2d77 | met |
+| Coverage | 90% of lines and branches | slice 99.59% and 99.10%, top 99.82% and 99.41% | slice sign-off at 3fb2d77; top `make test` at 3fb2d77 | met |
 | Slice size | 23,000 cells planned | 29,770 cells at synthesis | slice sign-off (size check passes against the locked 46,000) | over the plan |
 | Top size | 18,000 cells planned | 38,538 cells at synthesis, 36,203 judged | top-route-10 sign-off (size check passes against the locked limit) | over the plan |
 
