@@ -267,7 +267,9 @@ The top sits in the spine, listed here from north to south.
    * - update router
      - Holds each east update with ``tracker_update_ready`` low, compares its
        registered line with the live-line table and with the splitter's
-       current fragment, and takes it only when nothing matches. Sends it to
+       current fragment, and takes it only when nothing matches. After 16
+       waiting cycles the splitter parks the beats of its partial tag in two
+       park registers. Sends it to
        slice ``addr[9:8]`` no later than any fragment taken after it. Takes
        at most one update in 3 cycles, the rate at which updates offered
        without a break are taken. An update of the reserved kind 11 is taken
@@ -276,12 +278,15 @@ The top sits in the spine, listed here from north to south.
    * - egress
      - One queue of 40 entries a slice for fragment and eviction results,
        served on ``mem_wr_credit``, first the slice that the slice router
-       names and otherwise round robin. Rebuilds a fragment's line
+       names, then any dirty answer to a back-invalidate in the merge
+       buffer, and otherwise round robin. Rebuilds a fragment's line
        from its request's first line and the slot's partial tag, reads the
        slot's data and enables, and merges any dirty data held for the slot
        under not(enables) with an all-ones mask. Otherwise the mask is the
        beat's enables. Frees the slot and its live-line entry when the write
-       goes south.
+       goes south. An eviction's result leaves its queue beside the grant,
+       without a credit, once the eviction's dirty line has gone, and frees
+       the eviction and its live-line entry.
    * - acknowledge
      - Takes south acknowledgements and passes each request's count to the
        completion unit. Acknowledgements of eviction writebacks are not
@@ -597,8 +602,9 @@ answered. Dirty data stays in the top's merge buffer.
 fragment gives exactly one result. A noncoherent fragment or a coherent miss
 gives it right after its pass through the pipeline, and a hit gives it once
 all its responses are in. Every eviction gives exactly one result once all
-its responses are in, dirty or not, and the top writes the line back only if
-it is dirty. A slice's results leave in the order in which egress must write
+its responses are in, dirty or not. The top writes an eviction's dirty line
+back as soon as its dirty answer is in, and the result only frees the
+eviction. A slice's results leave in the order in which egress must write
 them, so results of one line never overtake each other. An eviction's result
 waits for the older evictions of its line, and for every fragment that has
 finished, as "Ordering and hazards" explains. The top's egress queue
@@ -1022,8 +1028,6 @@ The models leave out the following:
   step in which nothing of its line is left ahead, and its wait in the snoop
   channel stands for the queue. Results also leave in the step in which they
   are done, each after those that they follow.
-- In the message model, a dirty answer to a back-invalidate ahead of the
-  eviction's other answers (R38).
 - The partial tag and its false matches, which only delay an update.
 - The 16 waiting cycles before a beat is held. The message model may hold any
   beat while an update of its line waits, and the pipeline model has no
