@@ -1213,8 +1213,10 @@ In these cases no fault was found:
      - None yet. Before the park registers the same seeds read 963.00
        (lowest window 446, longest stall 358). A probe with 4 park entries,
        not kept, read 990.13, and the 16 request entries, which complete
-       in arrival order, then set the rate (runs record "Starvation park
-       and the rewrite workload").
+       in arrival order, then set the rate. With 32 request entries as
+       well it read 997.63, limited by parked beats sent ahead of the
+       ingress register (runs record "Starvation park and the rewrite
+       workload").
      - ``make rewrite-workload`` (reports the figure and does not fail on
        it); throughput target listed as a miss
    * - R46

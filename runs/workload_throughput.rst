@@ -704,3 +704,16 @@ the ingress register: requests complete in arrival order, and parked beats
 keep theirs open while the update waits on the same peer round trip. Yosys's
 generic counts of the splitter and the live-line table together grow by 742
 cells at 4 entries and 2,824 at 8. No timing was run on the probe.
+
+A second scratch probe, not kept, added 32 request entries to the 4-entry
+park (a 5-bit request index through the splitter, the live-line table,
+egress's write tag, the acknowledge unit and the completion unit; the bench
+needed no change, and all 12 runs passed on seed 1 with the workload at
+1,000). Seeds 1 to 8 then read 998, 998, 998, 998, 995, 998, 998 and 998
+(mean 997.63, steady-window ratios 995.94 to 998.97), lowest windows 925 to
+993, and the longest stalls 3 to 4 cycles except 65 on seed 5. No cycle
+waited for a request entry (at most 23 were open). What remained were
+parked beats sent ahead of the ingress register (49 to 89 cycles a seed, in
+runs of at most 4), since a parked beat takes a send cycle after it took a
+port cycle, and on seed 5 a full park while the update waited on a
+live-line match.
