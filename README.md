@@ -113,7 +113,9 @@ specification's estimates, so every power and IR figure is an estimate.
   slice-route-15);
 - the rewrite workload's throughput (R45): a third beat of a starving
   update's partial tag waits in the ingress register, and parked beats keep
-  their requests live, so the 16 request entries can run out;
+  their requests live, so the 16 request entries can run out. Probes in
+  scratch copies, not kept, read 990.13 with 4 park entries and 997.63 with
+  32 request entries as well (`runs/workload_throughput.rst`);
 - a second eviction's writeback can reach memory before a noncoherent write
   of its line parked behind the first eviction (R42), which no bench case
   or model run makes;
