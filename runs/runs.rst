@@ -875,12 +875,12 @@ core.
    * - top-route-11
      - ``bowerbird``
      - a7cb021 (RTL rewritten in equivalent form at 12fa3a8)
-     - the top from synthesis on slice-route-15's views (12 threads) with the one-hot first-line select; placement -1.4 ps, tree -40.6 ps (472 endpoints at the west snoop port register), global route -14.3 ps on one endpoint with 784 hold buffers; detailed route and ECO stage under way when this was written
-     - -14.3 (global route)
-     - -14
-     - +9.8
+     - the top from synthesis on slice-route-15's views (12 threads) with the one-hot first-line select; placement -1.4 ps, tree -40.6 ps (472 endpoints at the west snoop port register), global route -14.3 ps on one endpoint with 784 hold buffers, detailed route to 0 violations (865,251 um, 2 h 37 min beside other runs); the ECO stage was under way when this was written
+     - -50.8 (detailed route, ECO stage's extraction)
+     - -5,527
+     - -11.9
      - 0 (27.63%)
-     - not run
+     - 0 (router)
      - 81,102
      - :doc:`closure`
    * - top-cts-gates-1
