@@ -44,8 +44,11 @@ signed off before the mends are those of commit 945b52b.
 - The top, `bowerbird`, is **not signed off** on this RTL. Its layout
   top-route-11 (slice-route-15's views, 12 threads) placed at -1.4 ps and
   reached its global route with no overflow (27.63% usage) at -14.3 ps
-  setup on one endpoint and +9.8 ps hold; its detailed route, ECO stage,
-  final stage and sign-off had not ended when this was written. Its
+  setup on one endpoint and +9.8 ps hold. Its detailed route ended with no
+  violation, but the ECO stage's extraction of it read setup -50.8 ps (TNS
+  -5,527 ps), hold -11.9 ps and 103 slew violations, against top-route-10's
+  -11.5 ps, -9.2 ps and 22. The ECO stage had not ended when this was
+  written, and its result, the final stage and sign-off are not in. Its
   function checks pass on this RTL (bench 12 of 12, mutants 28 of 30 and 20
   of 20, 99.82% of lines and 99.41% of branches, in `make test`). The top
   that passed sign-off, top-route-10, is of commit 8f8b99a's RTL, before
@@ -106,11 +109,13 @@ specification's estimates, so every power and IR figure is an estimate.
 
 ### Open
 
-- the top's layout on this RTL (top-route-11): its detailed route, ECO
-  stage, final stage and sign-off, and the slice's sign-off run on this
-  commit's bench. Until they pass, the sign-off figures in the table are
-  those of the layouts of commit 945b52b's RTL (top-route-10 and
-  slice-route-15);
+- the top's layout on this RTL (top-route-11): its ECO stage, which starts
+  from setup -50.8 ps after the route, the final stage, sign-off and the own
+  checks. Until they pass, the top's sign-off figures in the table are
+  those of top-route-10, of the RTL before the mends. The west snoop port
+  register's paths (from the snoop arbiter's pool and from the slices) lost
+  40 ps at the clock tree, and the routed top lost 36 ps more over many
+  endpoints;
 - the rewrite workload's throughput (R45): a third beat of a starving
   update's partial tag waits in the ingress register, and parked beats keep
   their requests live, so the 16 request entries can run out. Probes in
