@@ -50,13 +50,19 @@ module snoop_arbiter
   logic [SLICES-1:0]                      take_id;
   logic [SLICES-1:0][EVICTIONS-1:0]       pool;            // free top eviction ids
   logic [SLICES-1:0][1:0]                 pool_first;
-  logic [SLICES-1:0]                      eligible;
-  logic [SLICES-1:0]                      grant;
+  logic [SLICES-1:0]                      head_eviction_next;
+  logic [SLICES-1:0][EVICTIONS-1:0]       pool_next;
+  logic [SLICES-1:0]                      eligible_next;   // eligible in the next cycle
+  logic [SLICES-1:0]                      grant;           // registered, chosen a cycle ahead
+  logic [SLICES-1:0]                      grant_next;
   logic [1:0]                             last;
-  logic [1:0]                             chosen;
+  logic [1:0]                             last_next;
+  logic [1:0]                             chosen;          // registered with the grant
+  logic [1:0]                             chosen_next;
   logic [4:0]                             credits;
   logic [4:0]                             credits_next;
   logic                                   credit_held;     // credits != 0, registered
+  logic                                   credit_held_next;
   logic                                   credit_in;
   logic                                   send;
   logic                                   sent;
@@ -98,14 +104,16 @@ module snoop_arbiter
     assign after_head = (slice_snoop_valid[slice] && write_pointer[slice] == following) ? arriving
                       : buffer[slice][following];
 
+    assign head_eviction_next[slice] = grant[slice] ? after_head.eviction
+                                     : (fill[slice] == 3'd0 && slice_snoop_valid[slice]) ? arriving.eviction
+                                     : head_eviction[slice];
+
     always_ff @(posedge clk) begin
-      if (grant[slice]) begin
-        head_eviction[slice] <= after_head.eviction;
+      head_eviction[slice] <= head_eviction_next[slice];
+      if (grant[slice])
         head_index[slice] <= after_head.index[1:0];
-      end else if (fill[slice] == 3'd0 && slice_snoop_valid[slice]) begin
-        head_eviction[slice] <= arriving.eviction;
+      else if (fill[slice] == 3'd0 && slice_snoop_valid[slice])
         head_index[slice] <= arriving.index[1:0];
-      end
     end
 
     assign fill_next[slice] = fill[slice] + 3'(slice_snoop_valid[slice]) - 3'(grant[slice]);
@@ -125,35 +133,49 @@ module snoop_arbiter
     end
 
     assign pool_first[slice] = pool[slice][0] ? 2'd0 : pool[slice][1] ? 2'd1 : pool[slice][2] ? 2'd2 : 2'd3;
-    assign eligible[slice] = fill[slice] != 3'd0 && credit_held && (!head_eviction[slice] || pool[slice] != '0);
     assign take_id[slice] = grant[slice] && head_eviction[slice];
+    // A slice is eligible when its buffer holds a snoop, a credit is held and, for an eviction, a top
+    // eviction id is free. This is read from the values that the registers load, for the next cycle's grant.
+    assign eligible_next[slice] = fill_next[slice] != 3'd0 && credit_held_next &&
+                                  (!head_eviction_next[slice] || pool_next[slice] != '0);
   end
 
   // ROUND ROBIN
+  // The grant is chosen a cycle ahead, from the state that the registers load, and registered: the buffers'
+  // read mux, the west port register and the eviction bookkeeping then start from a register. It is the
+  // grant that the registers' state selects in its own cycle.
+  assign last_next = send ? chosen : last;
+
   always_comb begin
-    grant = '0;
-    chosen = last;
+    grant_next = '0;
+    chosen_next = last_next;
     for (int step = SLICES; step >= 1; step--) begin
-      if (eligible[2'(last + 2'(step))]) begin
-        grant = '0;
-        grant[2'(last + 2'(step))] = 1'b1;
-        chosen = 2'(last + 2'(step));
+      if (eligible_next[2'(last_next + 2'(step))]) begin
+        grant_next = '0;
+        grant_next[2'(last_next + 2'(step))] = 1'b1;
+        chosen_next = 2'(last_next + 2'(step));
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      grant <= '0;
+      chosen <= 2'd3;
+      last <= 2'd3;
+    end else begin
+      grant <= grant_next;
+      chosen <= chosen_next;
+      last <= last_next;
     end
   end
 
   assign send = grant != '0;
   assign selected = head[chosen];
 
-  always_ff @(posedge clk) begin
-    if (!reset_n)
-      last <= 2'd3;
-    else if (send)
-      last <= chosen;
-  end
-
   // CREDITS
   assign credits_next = credits + 5'(credit_in) - 5'(send);
+  assign credit_held_next = credit_in || credits > 5'd1 || (credits == 5'd1 && !send);
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -163,20 +185,22 @@ module snoop_arbiter
     end else begin
       credit_in <= snoop_credit;
       credits <= credits_next;
-      credit_held <= credit_in || credits > 5'd1 || (credits == 5'd1 && !send);
+      credit_held <= credit_held_next;
     end
   end
 
   // EVICTION IDS
   for (genvar slice = 0; slice < SLICES; slice++) begin : slice_pool
     for (genvar id = 0; id < EVICTIONS; id++) begin : pool_entry
+      assign pool_next[slice][id] = (eviction_free && eviction_free_index == {2'(slice), 2'(id)}) ? 1'b1
+                                  : (take_id[slice] && pool_first[slice] == 2'(id)) ? 1'b0
+                                  : pool[slice][id];
+
       always_ff @(posedge clk) begin
         if (!reset_n)
           pool[slice][id] <= 1'b1;
-        else if (eviction_free && eviction_free_index == {2'(slice), 2'(id)})
-          pool[slice][id] <= 1'b1;
-        else if (take_id[slice] && pool_first[slice] == 2'(id))
-          pool[slice][id] <= 1'b0;
+        else
+          pool[slice][id] <= pool_next[slice][id];
       end
 
       always_ff @(posedge clk) begin

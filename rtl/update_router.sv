@@ -19,8 +19,8 @@ module update_router
   input  logic [PARTIAL_TAG_BITS-1:0] beat_tag,
   input  logic                        beat_capture,
   input  logic [PARTIAL_TAG_BITS-1:0] beat_next_tag,
-  input  logic                        eviction_sent,
-  input  logic [PARTIAL_TAG_BITS-1:0] eviction_sent_tag,
+  input  logic                        eviction_set,
+  input  logic [PARTIAL_TAG_BITS-1:0] eviction_set_tag,
   output logic                        starving,
 
   // UPDATES TO THE SLICES
@@ -88,10 +88,17 @@ module update_router
   // The compare covers the live-line table and the beat in the ingress register. A beat taken in the cycle
   // before the transfer is not in the registered compare, so it closes the port directly. So does a
   // back-invalidate in the west port register, whose live-line entry is set in the cycle the compare is
-  // made. Ready is high for one cycle only, because after a transfer the port register shows the next update
-  // a cycle late.
+  // made; that compare is made a cycle ahead too, when the entry is set and the port register loads the
+  // update. Ready is high for one cycle only, because after a transfer the port register shows the next
+  // update a cycle late.
   assign beat_match = beat_valid && beat_equal && !starving;
-  assign eviction_close = eviction_sent && eviction_sent_tag == compare_tag;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n)
+      eviction_close <= 1'b0;
+    else
+      eviction_close <= eviction_set && eviction_set_tag == tracker_update_data[PARTIAL_TAG_BITS-1:0];
+  end
 
   always_ff @(posedge clk) begin
     if (!reset_n)

@@ -143,4 +143,7 @@ export PRE_FINAL_REPORT_TCL = $(TOP_FLOW)/final_connect.tcl
 # 16 ps at FF on a balanced tree, so a margin of 20 put a buffer on nearly every one of the top's
 # 11,700 (10,631 hold buffers and the resizer's buffer limit in a trial on the balanced tree).
 export HOLD_SLACK_MARGIN = 10
-export SETUP_SLACK_MARGIN = 0
+# Setup is repaired after the clock tree and after the global route to 25 ps over the target: the worst
+# setup slack fell from the global route to the extraction of the detailed route by 26 ps in top-route-10
+# (+14.5 to -11.5 ps) and by 36.5 ps in top-route-11 (-14.3 to -50.8 ps).
+export SETUP_SLACK_MARGIN = 25
