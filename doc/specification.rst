@@ -257,7 +257,9 @@ The top sits in the spine, listed here from north to south.
        with the most fragments outstanding to egress, registered.
    * - snoop arbiter
      - Round robin over the four slices. One 96-bit multicast snoop a cycle
-       on west credits, with its 8-bit target vector and the tag below.
+       on west credits, with its 8-bit target vector and the tag below. The
+       grant is registered: it is chosen a cycle ahead from the state that
+       the buffers, credits and eviction ids load.
    * - response unit
      - Beside the write buffer. Routes each response header to its slice by
        its tag. Keeps dirty lines in a 4-line merge buffer in flops, keyed by
@@ -744,7 +746,9 @@ register. The update router compares the
 table and with the splitter's current fragment, so a false match only delays
 the update. The router also closes the port in the cycle a back-invalidate of
 the update's partial tag is in the west port register, because its live-line
-entry is set in that cycle, after the registered compare was made. An update taken before a beat reaches the slice no later than
+entry is set in that cycle, after the registered compare was made; that
+compare too is made a cycle ahead, between the eviction being set and the
+update that the port register loads. An update taken before a beat reaches the slice no later than
 that beat, and the slice applies them in arrival order.
 
 Once an update has waited 16 cycles while its slice was ready, it starves.

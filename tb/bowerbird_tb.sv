@@ -1882,6 +1882,118 @@ module bowerbird_tb;
     expect_memory(line, owned.modify_data, "line evicted twice behind a noncoherent write");
   endtask
 
+  // South credits are withheld behind noncoherent writes of one slice, so
+  // the results of its evictions wait in egress and keep their top eviction
+  // ids. Four evictions take all four ids of the slice: three are answered
+  // and the fourth owner answers late. The owners modified their lines,
+  // except one of the first three, chosen by slice. An eviction of another slice
+  // then ends and frees its own id, and one more eviction of the slice must
+  // wait for an id. Had it taken one still in use, a dirty line would go
+  // south to the new victim's line. The victims share one partial tag and
+  // the allocating lines have another, so that no fill waits for a victim.
+  task automatic evictions_holding_every_id(int slice);
+    localparam int SET = 120;
+    localparam int LATE = 300;           // latency of the fourth owner
+    int other;
+    line_t ways [WAYS];
+    line_t neighbour;
+    update_intent owners [EVICTIONS];
+    update_intent intent;
+    update_intent last;
+    snoop_record freed;
+    snoop_record late;
+    snoop_record back_invalidate;
+    write_record write;
+    string what;
+    what = $sformatf("slice %0d, evictions holding every id", slice);
+    other = (slice + 1) % SLICES;
+
+    // The simulator keeps automatic variables from the previous call, so the
+    // owners of clean ways are cleared here.
+    foreach (owners[way])
+      owners[way] = null;
+
+    // Full sets, ways 0 to 3 mostly owned and modified
+    for (int way = 0; way < WAYS; way++) begin
+      ways[way] = line_of(slice, SET, 24'h0d6000 + 24'(4 * way));
+      if (way < EVICTIONS && way != slice % 3) begin
+        owners[way] = tracker.add(ways[way], way, UPDATE_OWNED_FILL);
+        owners[way].directed_modify = 1;
+        owners[way].modify_data = random.data();
+        owners[way].modify_mask = '1;
+      end else
+        void'(tracker.add(ways[way], way, UPDATE_SHARED_FILL));
+    end
+    for (int way = 0; way < WAYS; way++)
+      intent = tracker.add(line_of(other, SET + 1, 24'h0d6000 + 24'(way)), way, UPDATE_SHARED_FILL);
+    wait_taken(intent, 400, what);
+    wait_cycles(40);
+    neighbour = victim_of(other, SET + 1);
+    if (victim_of(slice, SET) != ways[0])
+      report_error($sformatf("%s: line %h is not the next victim", what, ways[0]));
+    foreach (owners[way])
+      if (owners[way] != null && !peers.owns_dirty(ways[way], way))
+        report_error($sformatf("%s: socket %0d did not modify line %h", what, way, ways[way]));
+
+    // Writes of the slice left short of the south port
+    memory.withhold_credits = 1;
+    for (int k = 0; k < 5; k++)
+      void'(requester.add(address_of(line_of(slice, 4 * k, 24'h0d7000 + 24'(slice))), 256, 0));
+    wait_beats(requester.beats_planned, 500);
+    wait_cycles(60);
+    if (board.fragments_pending == 0)
+      report_error($sformatf("%s: no write was left waiting for a south credit", what));
+
+    // Four evictions, the last one answered late
+    peers.line_latency[ways[EVICTIONS - 1]] = LATE;
+    for (int k = 0; k < EVICTIONS; k++) begin
+      void'(tracker.add(line_of(slice, SET, 24'h0d6041 + 24'(4 * k)), 5, UPDATE_SHARED_FILL));
+      for (int i = 0; i < 300 && snoop_since(ways[k], k, 0) == null; i++)
+        @(negedge clk);
+      for (int i = 0; i < 300 && k < EVICTIONS - 1 && !eviction_answered(ways[k], k); i++)
+        @(negedge clk);
+      if (snoop_since(ways[k], k, 0) == null)
+        report_error($sformatf("%s: no back-invalidate of line %h", what, ways[k]));
+    end
+
+    // The other slice's eviction ends, then one more eviction of the slice
+    void'(tracker.add(line_of(other, SET + 1, 24'h0d6041), 5, UPDATE_SHARED_FILL));
+    for (int i = 0; i < 300 && !eviction_answered(neighbour, 0); i++)
+      @(negedge clk);
+    wait_cycles(30);
+    last = tracker.add(line_of(slice, SET, 24'h0d6051), 5, UPDATE_SHARED_FILL);
+    wait_taken(last, 200, what);
+    wait_cycles(60);
+    memory.withhold_credits = 0;
+    drain(5000);
+    peers.line_latency.delete(ways[EVICTIONS - 1]);
+
+    // The other slice's eviction ended, and the late owner answered, around the last allocation
+    freed = snoop_since(neighbour, 0, 0);
+    late = snoop_since(ways[EVICTIONS - 1], EVICTIONS - 1, 0);
+    if (freed == null || freed.last_response_cycle >= last.taken_cycle)
+      report_error($sformatf("%s: the eviction of line %h did not end before the last allocation", what,
+                             neighbour));
+    if (late == null || late.last_response_cycle <= last.taken_cycle)
+      report_error($sformatf("%s: socket %0d answered before the last allocation", what, EVICTIONS - 1));
+
+    // Each dirty line goes whole to its own line, and the clean evictions write nothing
+    for (int way = 0; way <= EVICTIONS; way++) begin
+      if (way == EVICTIONS || owners[way] == null) begin
+        expect_writes(ways[way], 0, what);
+        continue;
+      end
+      expect_writes(ways[way], 1, what);
+      write = write_of(ways[way], 0);
+      back_invalidate = snoop_since(ways[way], way, 0);
+      if (write != null && back_invalidate != null &&
+          (!write.writeback || write.mask != '1 || write.tag != {4'b1000, 2'(slice), back_invalidate.tag[9:8]}))
+        report_error($sformatf("%s: line %h written as %s with tag %h and mask %h", what, ways[way],
+                               write.writeback ? "writeback" : "fragment", write.tag, write.mask));
+      expect_memory(ways[way], owners[way].modify_data, what);
+    end
+  endtask
+
   task automatic test_evictions();
     line_t line;
     line_t ways [WAYS];
@@ -2071,6 +2183,8 @@ module bowerbird_tb;
                                         byte_range(16, 47)),
                     $sformatf("round %0d: two writes behind one eviction", round));
     end
+    for (int slice = 0; slice < SLICES; slice++)
+      evictions_holding_every_id(slice);
     expect_exact("evictions");
   endtask
 
