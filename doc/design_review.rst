@@ -1233,3 +1233,20 @@ In these cases no fault was found:
      - None. The slice's port still reports the flag as its interface
        states.
      - none; the mutant stays a survivor of the slice's run
+   * - R47
+     - The top's mutant run on the registered snoop grant left alive the
+       free of top eviction id 3 of slice 3 inverted, so that the release of
+       any other eviction marks that id free while it is in use. No bench
+       run gave out id 3 of any slice, since an eviction result seldom
+       waits in egress for long.
+     - minor
+     - None in the RTL. A case in ``evictions`` takes all four ids of each
+       slice in turn, with south credits withheld so that the eviction
+       results wait in egress, ends an eviction of another slice, and then
+       makes one more eviction of the slice wait for an id. Only two of the
+       first three ways can hold dirty lines, since a third would close
+       ``snoop_rsp_ready`` to the other slice's answer, so the same fault on
+       id 1 or 2 of the round's clean way is not caught (ids 1 and 2 of
+       slice 1, id 2 of slice 2, id 1 of slice 0).
+     - bench run ``evictions`` (fails on a copy with the fault: a writeback
+       of the fifth victim's line with no dirty eviction of it)
