@@ -883,6 +883,17 @@ core.
      - 0 (router)
      - 81,102
      - :doc:`closure`
+   * - top-route-12
+     - ``bowerbird``
+     - 2403eed
+     - the top from synthesis on slice-route-15's views (12 threads), with the snoop grant and the update router's eviction close registered a cycle ahead and setup repaired to 25 ps; placement +14.2 ps, tree +20.2 ps, global route +24.3 ps (hold +7.3 ps), detailed route to 0 violations in 1 h 56 min; the ECO stage added 286 hold buffers and 17 slew buffers and routed again
+     - +24.5 (detailed route, ECO stage's extraction)
+     - 0
+     - -14.3
+     - 0 (26.67%)
+     - 0 (router)
+     - 81,102
+     - :doc:`closure`
    * - top-cts-gates-1
      - ``bowerbird``
      - ec59af7 (branch ``clock-gate-split``)

@@ -30,34 +30,32 @@ behind a write of its line awaiting its peer answers (R43). Egress now writes
 a dirty answer to a back-invalidate south as soon as it is in the merge
 buffer, and the splitter parks up to two beats of a starving update's partial
 tag beside the mesh port instead of holding them in it (commits a164aba and
-a7cb021). The slice's RTL did not change, so slice-route-15 stands; the top
-needs a new layout on this RTL, which is top-route-11 (below). The layouts
-signed off before the mends are those of commit 945b52b.
+a7cb021). For the top's timing, the west snoop port now registers its grant
+and the update router compares an eviction with the update a cycle ahead,
+with the same behaviour cycle for cycle (commit 2403eed). The slice's RTL did
+not change, so slice-route-15 stands; the top's layout on this RTL is
+top-route-12 (below). The layouts signed off before the mends are those of
+commit 945b52b.
 
 - The slice, `snoop_slice`, is **signed off** on this RTL and bench
   (`SIGNOFF PASS`, 28 passed, recorded; layout slice-route-15 of commit
-  5d74408's slice RTL, 3 threads, sign-off run at 3fb2d77): setup +11.7 ps,
+  5d74408's slice RTL, 3 threads, sign-off run at 9e36bde): setup +11.7 ps,
   hold +16.3 ps, port-register skew 10.7 of 50 ps, utilization 55.01%, IR
   drop 0.385%, mutants 28 of 30 and 20 of 20 in control logic, 99.59% of
   lines and 99.10% of branches. Its drop with every macro in BIST (1.035%
   and 1.171% against 1.0%) is a miss of the project's own check.
 - The top, `bowerbird`, is **not signed off** on this RTL. Its layout
-  top-route-11 (slice-route-15's views, 12 threads) placed at -1.4 ps and
-  reached its global route with no overflow (27.63% usage) at -14.3 ps
-  setup on one endpoint and +9.8 ps hold. Its detailed route ended with no
-  violation, but the ECO stage's extraction of it read setup -50.8 ps (TNS
-  -5,527 ps), hold -11.9 ps and 103 slew violations, against top-route-10's
-  -11.5 ps, -9.2 ps and 22. The ECO stage had not ended when this was
-  written, and its result, the final stage and sign-off are not in. Its
-  function checks pass on this RTL (bench 12 of 12, mutants 28 of 30 and 20
-  of 20, 99.82% of lines and 99.41% of branches, in `make test`). The top
-  that passed sign-off, top-route-10, is of commit 8f8b99a's RTL, before
-  the mends. top-route-11 was synthesized from commit a7cb021's RTL, which
-  commit 12fa3a8 rewrote in an equivalent form for Icarus Verilog, so its
-  later stages run outside the stage stamps (`make top-eco-trial`, `make
-  top-final-trial`). Sign-off's `rtl` check judges a netlist against the
-  current RTL, and has not yet run on this one; a clean build from this
-  commit synthesizes again and has not been run.
+  top-route-12 (slice-route-15's views, 12 threads) placed at +14.2 ps,
+  reached its global route with no overflow (26.67% usage) at +24.3 ps
+  setup and +7.3 ps hold, and its detailed route ended with no violation.
+  The ECO stage's extraction of that route read setup +24.5 ps, hold
+  -14.3 ps and 12 slew violations; the stage added 286 hold buffers and 17
+  slew buffers and was routing every signal net again when this was
+  written, so the final stage, sign-off and the own checks on it are not
+  in. Its function checks pass on this RTL and bench (bench 12 of 12,
+  mutants 28 of 30 and 20 of 20, 99.82% of lines and 99.42% of branches,
+  at 9e36bde). The top that passed sign-off, top-route-10, is of commit
+  8f8b99a's RTL, before the mends.
 - The fragment throughput target is met on the workload (1,000 fragments
   per 1,000 cycles on the default seed; seeds 1 to 40 mean 999.95, lowest
   999) but **missed** on the rewrite workload (`make rewrite-workload`, mean
@@ -83,7 +81,7 @@ own check has measured stand in `signoff/pending`.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Fragment throughput (workload: writes of about 4 KB, every seventh request a write of 1 to 128 bytes, peers answering after 260 to 463 cycles, memory after 10 to 60; rewrite workload: writes of 256 bytes to 4 KB over four regions written again while older writes of them await answers, fills of their lines on offer in about 30% of cycles) | at least 1,000 per 1,000 cycles, at most 64 snoops awaiting answers | workload 1,000 on the default seed, seeds 1 to 40 mean 999.95, lowest 999 (seeds 2, 4 and 27); 66 beats behind a starving update taken in 66 cycles (bench `line_waits`); rewrite workload mean 982.38 over seeds 1 to 8, lowest 1,000-cycle window 475 | bench at 90f2fe4; `make workload-seeds`; `make rewrite-workload` | met on the workload, **missed** on the rewrite workload (R45) |
+| Fragment throughput (workload: writes of about 4 KB, every seventh request a write of 1 to 128 bytes, peers answering after 260 to 463 cycles, memory after 10 to 60; rewrite workload: writes of 256 bytes to 4 KB over four regions written again while older writes of them await answers, fills of their lines on offer in about 30% of cycles) | at least 1,000 per 1,000 cycles, at most 64 snoops awaiting answers | workload 1,000 on the default seed, seeds 1 to 40 mean 999.95, lowest 999 (seeds 4 and 27); 66 beats behind a starving update taken in 66 cycles (bench `line_waits`); rewrite workload mean 982.38 over seeds 1 to 8, lowest 1,000-cycle window 475 | bench and `make workload-seeds` at 9e36bde; `make rewrite-workload` at 2403eed | met on the workload, **missed** on the rewrite workload (R45) |
 | No-snoop latency | at most 7 cycles | 6 cycles at every slice | `make latency` at 3d86e2d | met |
 | BIST over all 41 macros | at most 4,000 cycles | 2,565 cycles, all pass | bench bist | met |
 | Setup at SS, 5% OCV, 30 ps uncertainty | 0 ps | slice-route-15 +11.7 ps; top-route-10 +11.5 ps | sign-off runs | met |
@@ -99,8 +97,8 @@ own check has measured stand in `signoff/pending`.
 | Flat timing | 0 ps in every mode and corner | setup +11.51 ps, hold +15.85 ps at SS and +6.81 ps at FF in func, bist and shift | `make flat-timing` on slice-route-15 and top-route-10 | met |
 | Slice port budgets | within the slice's budgets, slice side within 10 ps of the slice alone | top-side budgets met; 20 input pins of `u_slice_nw` at SS off by up to 23.2 ps (`rst_n`) | `make port-budgets` on slice-route-15 and top-route-10 | open |
 | Control outputs after reset | never unknown | none unknown | `make reset-xcheck` at 4f0a6ea and 3d86e2d | met |
-| Mutants caught | 26 of 30, 14 of 20 in control logic | slice 28 and 20, top 28 and 20 | slice sign-off at 3fb2d77; top `make test` at 3fb2d77 | met |
-| Coverage | 90% of lines and branches | slice 99.59% and 99.10%, top 99.82% and 99.41% | slice sign-off at 3fb2d77; top `make test` at 3fb2d77 | met |
+| Mutants caught | 26 of 30, 14 of 20 in control logic | slice 28 and 20, top 28 and 20 | slice sign-off and top function run at 9e36bde | met |
+| Coverage | 90% of lines and branches | slice 99.59% and 99.10%, top 99.82% and 99.42% | slice sign-off and top function run at 9e36bde | met |
 | Slice size | 23,000 cells planned | 29,770 cells at synthesis | slice sign-off (size check passes against the locked 46,000) | over the plan |
 | Top size | 18,000 cells planned | 38,538 cells at synthesis, 36,203 judged | top-route-10 sign-off (size check passes against the locked limit) | over the plan |
 
@@ -109,13 +107,10 @@ specification's estimates, so every power and IR figure is an estimate.
 
 ### Open
 
-- the top's layout on this RTL (top-route-11): its ECO stage, which starts
-  from setup -50.8 ps after the route, the final stage, sign-off and the own
-  checks. Until they pass, the top's sign-off figures in the table are
-  those of top-route-10, of the RTL before the mends. The west snoop port
-  register's paths (from the snoop arbiter's pool and from the slices) lost
-  40 ps at the clock tree, and the routed top lost 36 ps more over many
-  endpoints;
+- the top's layout on this RTL (top-route-12): the ECO stage's second
+  route, the final stage, sign-off and the own checks. Until they pass, the
+  top's sign-off figures in the table are those of top-route-10, of the RTL
+  before the mends;
 - the rewrite workload's throughput (R45): a third beat of a starving
   update's partial tag waits in the ingress register, and parked beats keep
   their requests live, so the 16 request entries can run out. Probes in
@@ -159,6 +154,10 @@ specification's estimates, so every power and IR figure is an estimate.
   the eviction buffer's dirty flag of entry 1 stuck at 1, which no port of
   the top shows since egress no longer reads an eviction result's dirty
   flag (R46);
+- the bench case for freed top eviction ids (R47) takes all four ids of
+  each slice, but the fault that frees a used id leaves ids 1 and 2 of
+  slice 1, id 2 of slice 2 and id 1 of slice 0 untested, because one of
+  the first three victims of each round is clean;
 - functional sign-off holds `scan_enable` and `test_mode` constant in each
   mode, so the enable's own transition is timed in no mode; the slice's flow
   times its paths at the 10 ns shift period, which the scan shift run
