@@ -66,14 +66,20 @@ TOP_UNREPAIRED = $(TOP_WORK)/results/5_route_unrepaired.odb
 top-eco: top-route
 	$(call run_stage,TOP,eco,{ [ -f $(TOP_UNREPAIRED) ] || cp $(TOP_WORK)/results/5_route.odb $(TOP_UNREPAIRED); } && $(TOP_ECO),results/5_route.odb,flow/common/eco.tcl,$(TOP_ECO_SETTINGS))
 
+# SLVT SWAP
+# The final stage's hook swaps the named cells for their SLVT twins (flow/bowerbird/final_connect.tcl),
+# with the SLVT views loaded in that stage only. The ECO stage's second route of top-route-12 left
+# _46852_ (INVx3 on frag_line[2]) at 320.14 ps of slew against 320 ps at SS.
+TOP_FINAL_SETTINGS = ASAP7_USE_VT='LVT SLVT' TOP_VT_SWAP='_46852_'
+
 top-final: top-eco
-	$(call run_stage,TOP,final,$(TOP_ORFS) do-finish do-gds,results/6_final.gds)
+	$(call run_stage,TOP,final,$(TOP_ORFS) $(TOP_FINAL_SETTINGS) do-finish do-gds,results/6_final.gds,,$(TOP_FINAL_SETTINGS))
 
 # TRIAL: the final stage on a copy of the build whose route has not been through the eco stage, for
 # figures while the eco stage runs; outside the stages. Point TOP_WORK at the copy.
 .PHONY: top-final-trial
 top-final-trial:
-	$(TOP_ORFS) do-finish do-gds
+	$(TOP_ORFS) $(TOP_FINAL_SETTINGS) do-finish do-gds
 
 # The eco stage outside the stages, on a build whose earlier stamps no longer match the sources, which
 # make top-eco would rebuild from synthesis.

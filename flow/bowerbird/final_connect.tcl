@@ -65,3 +65,23 @@ foreach net_name {VDD VSS} {
   }
 }
 puts "Sliver vias: $removed supply vias with cuts outside their metal removed."
+
+# SLVT SWAP
+# Each cell named in TOP_VT_SWAP takes the SLVT master of its own footprint, which has the LVT master's
+# pins and shapes, so no wire moves. It is for a driver whose routed slew is over its limit by a
+# fraction of a picosecond, where a larger cell would mean another route.
+if {[info exists ::env(TOP_VT_SWAP)] && [string trim $::env(TOP_VT_SWAP)] ne ""} {
+  set slvt_lef [lsearch -inline -glob $::env(ADDITIONAL_LEFS) *_SL_1x_*.lef]
+  if {$slvt_lef eq ""} { error "TOP_VT_SWAP needs the SLVT LEF among ADDITIONAL_LEFS (ASAP7_USE_VT with SLVT)" }
+  read_lef -library $slvt_lef
+  foreach name $::env(TOP_VT_SWAP) {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} { error "TOP_VT_SWAP: no cell $name" }
+    set lvt_name [[$inst getMaster] getName]
+    if {![regsub {_L$} $lvt_name _SL slvt_name]} { error "TOP_VT_SWAP: $name is a $lvt_name, not an LVT cell" }
+    set master [[ord::get_db] findMaster $slvt_name]
+    if {$master eq "NULL"} { error "TOP_VT_SWAP: no master $slvt_name" }
+    $inst swapMaster $master
+    puts "SLVT swap: $name from $lvt_name to $slvt_name"
+  }
+}

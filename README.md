@@ -49,13 +49,17 @@ commit 945b52b.
   reached its global route with no overflow (26.67% usage) at +24.3 ps
   setup and +7.3 ps hold, and its detailed route ended with no violation.
   The ECO stage's extraction of that route read setup +24.5 ps, hold
-  -14.3 ps and 12 slew violations; the stage added 286 hold buffers and 17
-  slew buffers and was routing every signal net again when this was
-  written, so the final stage, sign-off and the own checks on it are not
-  in. Its function checks pass on this RTL and bench (bench 12 of 12,
-  mutants 28 of 30 and 20 of 20, 99.82% of lines and 99.42% of branches,
-  at 9e36bde). The top that passed sign-off, top-route-10, is of commit
-  8f8b99a's RTL, before the mends.
+  -14.3 ps and 12 slew violations; after 286 hold buffers, 17 slew buffers
+  and a second route (no violation) it read setup +20.7 ps, hold +4.4 ps
+  and one slew, 320.14 ps against 320 ps at `_46852_/Y`. A sign-off run of
+  that database failed its electrical check on that pin alone (the checks
+  that it finished passed). The final stage now swaps that cell for its
+  SLVT twin of the same footprint (`TOP_VT_SWAP`), and sign-off and the own
+  checks on the result were running when this was written. Its function
+  checks pass on this RTL and bench (bench 12 of 12, mutants 28 of 30 and
+  20 of 20, 99.82% of lines and 99.42% of branches, at 9e36bde). The top
+  that passed sign-off, top-route-10, is of commit 8f8b99a's RTL, before
+  the mends.
 - The fragment throughput target is met on the workload (1,000 fragments
   per 1,000 cycles on the default seed; seeds 1 to 40 mean 999.95, lowest
   999) but **missed** on the rewrite workload (`make rewrite-workload`, mean
@@ -107,9 +111,9 @@ specification's estimates, so every power and IR figure is an estimate.
 
 ### Open
 
-- the top's layout on this RTL (top-route-12): the ECO stage's second
-  route, the final stage, sign-off and the own checks. Until they pass, the
-  top's sign-off figures in the table are those of top-route-10, of the RTL
+- the top's layout on this RTL (top-route-12): sign-off and the own checks
+  of its final stage with the SLVT swap. Until they pass, the top's
+  sign-off figures in the table are those of top-route-10, of the RTL
   before the mends;
 - the rewrite workload's throughput (R45): a third beat of a starving
   update's partial tag waits in the ingress register, and parked beats keep
