@@ -13,8 +13,9 @@ fail() {
 }
 
 # LIBERTY
-# The cell lists of each corner are the platform's, as each level's flow settings select them, and
-# the macros are the flows' own. The slice's abstract stays out, since its netlist stands in every copy.
+# The cell lists of each corner are the platform's, as each level's flow settings select them, with
+# SLVT beside LVT for the cells that the top's final stage swaps (TOP_VT_SWAP), and the macros are the
+# flows' own. The slice's abstract stays out, since its netlist stands in every copy.
 # In the clock gates' copies, the arcs from CLK to GCLK lose their condition on ENA and SE, because
 # OpenSTA passes no edge through a gate held open by a constant and would leave its registers untimed.
 prepare_liberty() {
@@ -23,7 +24,7 @@ prepare_liberty() {
   : > "$out/files.txt"
   for config in flow/snoop_slice/config.mk flow/bowerbird/config.mk; do
     list=$(cd "$root" && make --no-print-directory -f "$flow_home/Makefile" DESIGN_CONFIG="$root/$config" \
-      WORK_HOME="$out/orfs" FLOW_HOME="$flow_home" \
+      WORK_HOME="$out/orfs" FLOW_HOME="$flow_home" ASAP7_USE_VT='LVT SLVT' \
       print-$(case $corner in slow) echo WC ;; fast) echo BC ;; esac)_NLDM_LIB_FILES print-ADDITIONAL_LIBS 2> /dev/null \
       | sed -nE 's/^[A-Z_]+: //p') || return 1
     [ -n "$list" ] || return 1
