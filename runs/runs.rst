@@ -886,7 +886,7 @@ core.
    * - top-route-12
      - ``bowerbird``
      - 2403eed
-     - the top from synthesis on slice-route-15's views (12 threads), with the snoop grant and the update router's eviction close registered a cycle ahead and setup repaired to 25 ps; placement +14.2 ps, tree +20.2 ps, global route +24.3 ps (hold +7.3 ps), detailed route to 0 violations in 1 h 56 min (+24.5 ps, hold -14.3 ps, 12 slews); the ECO stage added 286 hold buffers and 17 slew buffers and routed again (1 h 51 min, 0 violations), leaving one slew of 320.14 ps, which failed sign-off's electrical check; the final stage swaps that INVx3 for its SLVT twin
+     - the top from synthesis on slice-route-15's views (12 threads), with the snoop grant and the update router's eviction close registered a cycle ahead and setup repaired to 25 ps; placement +14.2 ps, tree +20.2 ps, global route +24.3 ps (hold +7.3 ps), detailed route to 0 violations in 1 h 56 min (+24.5 ps, hold -14.3 ps, 12 slews); the ECO stage added 286 hold buffers and 17 slew buffers and routed again (1 h 51 min, 0 violations), leaving one slew of 320.14 ps, which failed sign-off's electrical check; the final stage swaps that INVx3 for its SLVT twin; sign-off then failed only its clocks check, 2 clock pins at 105.46 ps against 60 ps at TT on the ECO stage's new clock leaf
      - +20.7 (ECO stage's extraction after its route)
      - 0
      - +4.4

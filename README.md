@@ -12,10 +12,10 @@ writes the lines to the channel's memory controller. It runs on the channel's
 register files), egress, completions, the APB registers, memory BIST and the
 pass-through of the I/O stack's inbound channel.
 
-![Routed top, top-route-10 after its ECO stage](runs/bowerbird_route_10_eco.png)
+![Routed top, top-route-12 after its ECO and final stages](runs/bowerbird_route_12.png)
 
-The picture is the routed top of run top-route-10 after its ECO stage
-(commit 8f8b99a's RTL): the four slices stand in the corners, the east pair
+The picture is the routed top of run top-route-12 after its ECO and final
+stages (commit 2403eed's RTL): the four slices stand in the corners, the east pair
 mirrored so that every slice's pins face the 90 um spine, and the nine
 write-buffer register files stand in two columns at mid-height of the
 spine.
@@ -45,21 +45,19 @@ commit 945b52b.
   lines and 99.10% of branches. Its drop with every macro in BIST (1.035%
   and 1.171% against 1.0%) is a miss of the project's own check.
 - The top, `bowerbird`, is **not signed off** on this RTL. Its layout
-  top-route-12 (slice-route-15's views, 12 threads) placed at +14.2 ps,
-  reached its global route with no overflow (26.67% usage) at +24.3 ps
-  setup and +7.3 ps hold, and its detailed route ended with no violation.
-  The ECO stage's extraction of that route read setup +24.5 ps, hold
-  -14.3 ps and 12 slew violations; after 286 hold buffers, 17 slew buffers
-  and a second route (no violation) it read setup +20.7 ps, hold +4.4 ps
-  and one slew, 320.14 ps against 320 ps at `_46852_/Y`. A sign-off run of
-  that database failed its electrical check on that pin alone (the checks
-  that it finished passed). The final stage now swaps that cell for its
-  SLVT twin of the same footprint (`TOP_VT_SWAP`), and sign-off and the own
-  checks on the result were running when this was written. Its function
-  checks pass on this RTL and bench (bench 12 of 12, mutants 28 of 30 and
-  20 of 20, 99.82% of lines and 99.42% of branches, at 9e36bde). The top
-  that passed sign-off, top-route-10, is of commit 8f8b99a's RTL, before
-  the mends.
+  top-route-12 (slice-route-15's views, 12 threads, commit 2403eed's RTL)
+  failed sign-off on one check (`SIGNOFF FAIL`, 28 passed, recorded): two
+  clock pins read 105.46 ps of slew against 60 ps at TT, on a clock leaf
+  that the ECO stage's clock step added and that reaches one register
+  140 um from the other six (item in `signoff/pending`). Every other check
+  passed: setup +33.1 ps between registers and +21.0 ps at the outputs,
+  hold +4.4 ps, port-register skew 33.4 of 50 ps, worst slew 308.4 of
+  320 ps, IR drop 1.923%, 0 routing violations, LVS, DRC in the 165 of
+  825 windows that its deck read, mutants 28 of 30 and 20 of 20, 99.82% of lines and 99.42% of
+  branches. Its final stage swaps one INVx3 for its SLVT twin of the same
+  footprint (`TOP_VT_SWAP`), since the ECO stage's route left it at
+  320.14 ps of slew. The top that passed sign-off, top-route-10, is of
+  commit 8f8b99a's RTL, before the mends.
 - The fragment throughput target is met on the workload (1,000 fragments
   per 1,000 cycles on the default seed; seeds 1 to 40 mean 999.95, lowest
   999) but **missed** on the rewrite workload (`make rewrite-workload`, mean
@@ -88,33 +86,34 @@ own check has measured stand in `signoff/pending`.
 | Fragment throughput (workload: writes of about 4 KB, every seventh request a write of 1 to 128 bytes, peers answering after 260 to 463 cycles, memory after 10 to 60; rewrite workload: writes of 256 bytes to 4 KB over four regions written again while older writes of them await answers, fills of their lines on offer in about 30% of cycles) | at least 1,000 per 1,000 cycles, at most 64 snoops awaiting answers | workload 1,000 on the default seed, seeds 1 to 40 mean 999.95, lowest 999 (seeds 4 and 27); 66 beats behind a starving update taken in 66 cycles (bench `line_waits`); rewrite workload mean 982.38 over seeds 1 to 8, lowest 1,000-cycle window 475 | bench and `make workload-seeds` at 9e36bde; `make rewrite-workload` at 2403eed | met on the workload, **missed** on the rewrite workload (R45) |
 | No-snoop latency | at most 7 cycles | 6 cycles at every slice | `make latency` at 3d86e2d | met |
 | BIST over all 41 macros | at most 4,000 cycles | 2,565 cycles, all pass | bench bist | met |
-| Setup at SS, 5% OCV, 30 ps uncertainty | 0 ps | slice-route-15 +11.7 ps; top-route-10 +11.5 ps | sign-off runs | met |
-| Hold at SS and FF | 0 ps | slice-route-15 +16.3 ps; top-route-10 +6.8 ps | sign-off runs | met |
-| Port-register skew | 50 ps | slice 10.7 ps; top 43.8 ps | sign-off `clocks` | met |
-| Threshold voltage | SLVT at most 25% of cells | 0% (LVT only) | `make slvt-share` on slice-route-15 and top-route-10 | met |
-| Macro margin in `func` | at least 60 ps | slice 173.3 ps, top 114.7 ps | `make macro-margin` on slice-route-15 and top-route-10 | met |
-| Scan | at most 360 flops a chain, none crossing a slice | 101 chains, at most 327 flops, every chain flushed with one capture | `make scan-shift` on slice-route-15 and top-route-10 | met |
+| Setup at SS, 5% OCV, 30 ps uncertainty | 0 ps | slice-route-15 +11.7 ps; top-route-12 +21.0 ps | sign-off runs | met |
+| Hold at SS and FF | 0 ps | slice-route-15 +16.3 ps; top-route-12 +4.4 ps | sign-off runs | met |
+| Port-register skew | 50 ps | slice 10.7 ps; top 33.4 ps (top-route-12) | sign-off `clocks` | met |
+| Threshold voltage | SLVT at most 25% of cells | slice 0 of 32,872 cells; top 1 of 56,622 | `make slvt-share` on slice-route-15 and top-route-12 | met |
+| Macro margin in `func` | at least 60 ps | slice 173.3 ps, top 62.0 ps | `make macro-margin` on slice-route-15 and top-route-12 | met |
+| Scan | at most 360 flops a chain, none crossing a slice | 101 chains, at most 330 flops, every chain flushed with one capture | `make scan-shift` on slice-route-15 and top-route-12 | met |
 | Slice utilization, routed | 54% +/- 2 | 55.01% (slice-route-15) | `make slice-utilization` | met |
-| Static IR drop, workload | 1.0% in the slice, 2.0% in the top | slice 0.38% and 0.39% (slice-route-15); top 1.924% and 1.897% (sign-off), 1.901% and 1.829% with each slice's current at its pins (`make top-ir`), top-route-10 | sign-off `ir`, `make top-ir` | met |
-| Static IR drop, every macro in BIST | as above | slice 1.035% and 1.171% (slice-route-15); top 2.107% and 2.269% (top-route-10) | `make bist-ir` | open |
+| Static IR drop, workload | 1.0% in the slice, 2.0% in the top | slice 0.38% and 0.39% (slice-route-15); top 1.923% and 1.907% (sign-off), 1.900% and 1.833% with each slice's current at its pins (`make top-ir`), top-route-12 | sign-off `ir`, `make top-ir` | met |
+| Static IR drop, every macro in BIST | as above | slice 1.035% and 1.171% (slice-route-15); top 2.375% and 2.282% (top-route-12) | `make bist-ir` | open |
 | Die area (goal) | slice 14,114 um2, die 82,361 um2 | slice 14,113.4 um2; die 82,360.9 um2 | sign-off runs | met |
-| Flat timing | 0 ps in every mode and corner | setup +11.51 ps, hold +15.85 ps at SS and +6.81 ps at FF in func, bist and shift | `make flat-timing` on slice-route-15 and top-route-10 | met |
-| Slice port budgets | within the slice's budgets, slice side within 10 ps of the slice alone | top-side budgets met; 20 input pins of `u_slice_nw` at SS off by up to 23.2 ps (`rst_n`) | `make port-budgets` on slice-route-15 and top-route-10 | open |
+| Flat timing | 0 ps in every mode and corner | setup +11.73 ps, hold +9.11 ps at SS and +4.43 ps at FF in func, bist and shift | `make flat-timing` on slice-route-15 and top-route-12 | met |
+| Slice port budgets | within the slice's budgets, slice side within 10 ps of the slice alone | top-side input hold budgets of 25 ps missed at a few control pins of every slice (worst 2.4 ps at `update_valid` of `u_slice_ne`); slice side of every slice off by up to 24.8 ps (`rst_n`) | `make port-budgets` on slice-route-15 and top-route-12 | open |
 | Control outputs after reset | never unknown | none unknown | `make reset-xcheck` at 4f0a6ea and 3d86e2d | met |
 | Mutants caught | 26 of 30, 14 of 20 in control logic | slice 28 and 20, top 28 and 20 | slice sign-off and top function run at 9e36bde | met |
 | Coverage | 90% of lines and branches | slice 99.59% and 99.10%, top 99.82% and 99.42% | slice sign-off and top function run at 9e36bde | met |
 | Slice size | 23,000 cells planned | 29,770 cells at synthesis | slice sign-off (size check passes against the locked 46,000) | over the plan |
-| Top size | 18,000 cells planned | 38,538 cells at synthesis, 36,203 judged | top-route-10 sign-off (size check passes against the locked limit) | over the plan |
+| Top size | 18,000 cells planned | 39,091 cells at synthesis, 36,688 judged | top-route-12 sign-off (size check passes against the locked limit) | over the plan |
 
 Figures of the SRAM macros' power rest on typical-only models and the
 specification's estimates, so every power and IR figure is an estimate.
 
 ### Open
 
-- the top's layout on this RTL (top-route-12): sign-off and the own checks
-  of its final stage with the SLVT swap. Until they pass, the top's
-  sign-off figures in the table are those of top-route-10, of the RTL
-  before the mends;
+- the top's clock slew on top-route-12 (2 pins at 105.46 ps against 60 ps
+  at TT): the ECO stage's clock step must split off a register that stands
+  140 um from the rest of its leaf, and the stage, its route, the final
+  stage and sign-off must run again (about 3 h). Until then the top has no
+  signed-off layout on this RTL;
 - the rewrite workload's throughput (R45): a third beat of a starving
   update's partial tag waits in the ingress register, and parked beats keep
   their requests live, so the 16 request entries can run out. Probes in
@@ -124,14 +123,14 @@ specification's estimates, so every power and IR figure is an estimate.
   of its line parked behind the first eviction (R42), which no bench case
   or model run makes;
 - DRC of the top reads 165 of its 825 windows in each sign-off run; the
-  other windows have not been read since the sliver vias were removed. Of
-  the own checks on top-route-10, only `top-ir` and `bist-ir` ran again
-  after that removal (same figures);
-- the BIST drop of the slice (1.035% and 1.171%) and of the top (2.107% and
-  2.269%), each over its share, though each worst node lies where the
-  other level's drop is small;
-- the port budgets of `u_slice_nw`, whose slice-side timing in the top
-  differs from the slice alone by up to 23.2 ps at `rst_n`;
+  other windows of top-route-12 have not been read;
+- the BIST drop of the slice (1.035% and 1.171%) and of the top (2.375% and
+  2.282% on top-route-12), each over its share, though each worst node
+  lies where the other level's drop is small;
+- the port budgets: on top-route-12 the top's input hold budgets of 25 ps
+  at a few control pins of every slice (2.4 to 9.3 ps), which top-route-10
+  met, and the slice-side timing of every slice, off the slice alone by up
+  to 24.8 ps at `rst_n`;
 - the top's placement, which swings with small changes of its input. On
   slice-route-14's views its global route ended at -101.2 ps behind
   egress's lookup of the request's first line across the spine
