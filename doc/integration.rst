@@ -122,10 +122,13 @@ top has not yet been routed on slice-route-13's.
 
 The top hangs each slice's ``clk`` pin on its tree so that the slice's
 registers meet the top's own mean. ``make port-budgets`` compares each
-slice pin's timing in the flat run with the slice alone, and on top-eco-8
-it fails on 30 pins of ``u_slice_nw`` at SS, whose hold timing differs by
-10.1 to 13.2 ps against its 10 ps tolerance. That slice's ``rst_n`` differs
-by 41.1 ps on hold and 14.1 ps on setup. The other three slices pass.
+slice pin's timing in the flat run with the slice alone, and the top's
+side of each pin with the slice's budget. On top-route-12 it fails on pins
+of every slice: the hold timing of ``rst_n`` differs by up to 24.8 ps
+against the 10 ps tolerance, and a few control inputs (``update_valid``,
+``rst_n``, ``response_valid``) arrive 2.4 to 9.3 ps after the clock at FF
+against the slice's 25 ps hold budget. The flat timing of both levels meets
+hold in every mode and corner (+4.43 ps at FF).
 
 The port budgets, counted from the mean clock arrival at the block's
 registers, are in the specification's "Timing budgets" section. ``pass_out``
@@ -223,8 +226,8 @@ We check the BIST case from the same feed points. The BIST IR script
 M9 points under each bump, with each slice drawing the BIST power that the
 slice's own run measured. It holds the top grid to its 2.0% share of the
 budget and each slice to 1.0% from its M6 pins. On the routed levels
-(slice-route-15 and top-route-10) the slice reads 1.035% on VDD and 1.171%
-on VSS, and the top 2.107% and 2.269%, both over their shares.
+(slice-route-15 and top-route-12) the slice reads 1.035% on VDD and 1.171%
+on VSS, and the top 2.375% and 2.282%, both over their shares.
 
 Test
 ----
