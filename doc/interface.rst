@@ -577,11 +577,11 @@ Where requests meet
    * - Second eviction of a line whose first eviction awaits its responses
      - The second back-invalidate is sent only after the first eviction has
        all its responses.
-   * - Noncoherent write of a line whose eviction awaits its responses, then
-       a second eviction of that line
-     - Memory receives the first eviction's dirty line before the write. The
-       second eviction's dirty line can reach memory before or after the
-       write.
+   * - Noncoherent write of a line, then an eviction of that line that the
+       write does not follow
+     - The eviction's dirty line can reach memory before or after the write.
+       A write that follows an eviction (the row above) reaches memory after
+       that eviction's dirty line.
    * - Update taken, then a beat of the same line
      - The beat's lookup sees the update's entry.
    * - Update and a beat of its line taken on the same edge

@@ -691,10 +691,10 @@ slice's results leave through its own egress queue in that order, so memory
 receives the writes to one line in the order their beats were taken. An
 eviction's writeback leaves from the merge buffer as soon as its dirty answer
 is in, and the eviction's result follows it, so memory receives the writeback
-before any write that followed the eviction, coherent or not. A second
-eviction of a line can write back before a noncoherent write that waits
-behind the first eviction (R42 in "Bowerbird-HA design review"). Writes to
-different lines reach memory in any order.
+before any write that followed the eviction, coherent or not. An eviction
+of a line that a noncoherent write does not follow can write back before or
+after that write (R42 in "Bowerbird-HA design review"). Writes to different
+lines reach memory in any order.
 
 A fragment that hits while something of its line is ahead of it clears the
 entry at once, but its snoop is held back until nothing of its line is left

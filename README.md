@@ -119,9 +119,9 @@ specification's estimates, so every power and IR figure is an estimate.
   their requests live, so the 16 request entries can run out. Probes in
   scratch copies, not kept, read 990.13 with 4 park entries and 997.63 with
   32 request entries as well (`runs/workload_throughput.rst`);
-- a second eviction's writeback can reach memory before a noncoherent write
-  of its line parked behind the first eviction (R42), which no bench case
-  or model run makes;
+- an eviction's writeback can reach memory before or after a noncoherent
+  write of its line that does not follow the eviction (R42); the interface
+  states that order as free, and no bench case or model run checks it;
 - DRC of the top reads 165 of its 825 windows in each sign-off run; the
   other windows of top-route-12 have not been read;
 - the BIST drop of the slice (1.035% and 1.171%) and of the top (2.375% and
