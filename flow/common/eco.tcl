@@ -3,8 +3,8 @@
 # copy of the routed slice. It times ECO_SOURCE on parasitics extracted from its wires at each corner.
 # Where setup, hold and slew all meet their margins the routed database is copied on unchanged. Otherwise
 # slew and hold are repaired by the resizer, setup by sizing up cells on the failing paths, the new and
-# resized cells are legalized with every other cell locked, every signal net loses its wires and is
-# routed again, and the fill is put back.
+# resized cells are legalized with every other cell locked, the nets that the repair touched (or, with
+# ECO_UNWIRE=all, every signal net) lose their wires and are routed again, and the fill is put back.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(ECO_SOURCE) $::env(ECO_SDC)
 set_propagated_clock [all_clocks]
@@ -41,15 +41,28 @@ proc eco_report {label figures} {
     $setup_tns $hold $hold_tns $slew]
 }
 
-eco_parasitics before
+# The source's parasitics come from a session of their own (eco_extract.tcl), so that the wires in
+# this one keep the router's patches.
+set eco_before_spef $::env(RESULTS_DIR)/eco_before.spef
+set eco_openroad [expr {[info exists ::env(OPENROAD_EXE)] ? $::env(OPENROAD_EXE) : "openroad"}]
+set ::env(ECO_SPEF) $eco_before_spef
+exec $eco_openroad -exit -no_splash -threads $::env(NUM_CORES) $::env(FLOW_COMMON)/eco_extract.tcl >@ stdout 2>@ stderr
+if {![file exists $eco_before_spef]} { error "ECO: the extraction session wrote no $eco_before_spef" }
+foreach corner $::env(CORNERS) { read_spef -corner $corner $eco_before_spef }
 set eco_before [eco_figures]
 eco_report before $eco_before
 lassign $eco_before setup hold setup_tns hold_tns slew
-set eco_needed [expr {$setup < $eco_setup_margin || $hold < $eco_hold_margin || $slew > 0}]
+# Hold at the blocks' inputs counts with its extra requirement (eco_repair.tcl, SLEW AND HOLD).
+set eco_block_hold $hold
+if {[env_var_exists_and_non_empty ECO_BLOCK_CLOCK_PINS]} {
+  set_clock_uncertainty -hold $::env(ECO_BLOCK_HOLD_EXTRA) [get_pins $::env(ECO_BLOCK_CLOCK_PINS)]
+  set eco_block_hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+  unset_clock_uncertainty -hold [get_pins $::env(ECO_BLOCK_CLOCK_PINS)]
+  puts [format "ECO before: hold %.1f ps with %s ps more at the blocks' inputs" $eco_block_hold $::env(ECO_BLOCK_HOLD_EXTRA)]
+}
+set eco_needed [expr {$setup < $eco_setup_margin || $eco_block_hold < $eco_hold_margin || $slew > 0}]
 # WRITE
-# extract_parasitics drops the detailed router's patches from the wires in memory, so this session's
-# database goes on only after the repair has routed every signal net again. Without a repair the
-# source file itself is copied.
+# Without a repair the source file itself is copied.
 source $::env(FLOW_COMMON)/wire_patches.tcl
 if {$eco_needed} {
   source $::env(FLOW_COMMON)/eco_repair.tcl

@@ -9,8 +9,8 @@
 #   registers (the test ports aside).
 # A leaf net with a slow pin first gets a larger driver, one size at a time, while its driver is a
 # buffer below ECO_CLOCK_DRIVER_LIMIT in drive; resizing keeps every wire, so the extracted parasitics
-# stay valid and the timer judges each size. Pins still slow, and late port registers, are hung on a
-# new buffer at their centroid, fed from the buffer-driven ancestor net of their own tree (a clock
+# stay valid and the timer judges each size. Pins still slow, and late port registers, are split by place
+# into clusters (CLUSTERS BY PLACE below), and each cluster is hung on a new buffer at its centroid, fed from the buffer-driven ancestor net of their own tree (a clock
 # gate's own output is left alone, since it drives the whole gated tree) whose estimated arrival
 # there lies nearest to the mean: the driver's output arrival, plus a wire delay of
 # ECO_CLOCK_WIRE_DELAY ps a micron of Manhattan distance, plus ECO_CLOCK_BUFFER_DELAY ps.
@@ -184,46 +184,93 @@ dict for {net_name pins} $eco_clock_slow {
 foreach iterm $eco_clock_late {
   dict set eco_clock_groups [[$iterm getNet] getName] [$iterm getInst] $iterm
 }
-set eco_clock_inserted 0
-dict for {net_name members} $eco_clock_groups {
-  set pins [dict values $members]
-  set sum_x 0
-  set sum_y 0
+# CLUSTERS BY PLACE
+# A leaf's pins taken as one group put one buffer at their centroid, which on top-route-12 hung a
+# register 140 um from six others on one new leaf and broke the clock slew limit at its far pins. The
+# pins are merged bottom-up: each starts as a cluster of its own, and the two clusters whose joint
+# bounding box is smallest merge, while that box spans at most ECO_CLOCK_CLUSTER_SPAN um (half its
+# perimeter). Ties go to the first pair in the pins' order, so the result repeats.
+proc eco_clock_box {points} {
+  set xs [lmap point $points {lindex $point 0}]
+  set ys [lmap point $points {lindex $point 1}]
+  return [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys]]
+}
+proc eco_clock_span {points} {
+  lassign [eco_clock_box $points] x0 y0 x1 y1
+  return [ord::dbu_to_microns [expr {($x1 - $x0) + ($y1 - $y0)}]]
+}
+proc eco_clock_clusters {pins span_limit} {
+  set clusters {}
   foreach iterm $pins {
     lassign [$iterm getAvgXY] found x y
-    incr sum_x $x
-    incr sum_y $y
+    if {!$found} { error "ECO clock: no place for a pin of [[$iterm getInst] getName]" }
+    lappend clusters [list [list $iterm] [list [list $x $y]]]
   }
-  set x [expr {$sum_x / [llength $pins]}]
-  set y [expr {$sum_y / [llength $pins]}]
-  set net [[ord::get_db_block] findNet $net_name]
-  set best ""
-  foreach ancestor [concat [list $net] [eco_clock_ancestors $net]] {
-    set driver [eco_clock_driver $ancestor]
-    if {$driver eq "" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} continue
-    lassign [[$driver getInst] getLocation] driver_x driver_y
-    set distance [ord::dbu_to_microns [expr {abs($driver_x - $x) + abs($driver_y - $y)}]]
-    set estimate [expr {[eco_clock_arrival $driver] + $eco_clock_wire * $distance + $eco_clock_buffer}]
-    set error [expr {abs($estimate - $eco_clock_mean)}]
-    if {$best eq "" || $error < [lindex $best 0]} { set best [list $error $ancestor $estimate] }
+  while {[llength $clusters] > 1} {
+    set best ""
+    for {set i 0} {$i < [llength $clusters]} {incr i} {
+      for {set j [expr {$i + 1}]} {$j < [llength $clusters]} {incr j} {
+        set span [eco_clock_span [concat [lindex $clusters $i 1] [lindex $clusters $j 1]]]
+        if {$span <= $span_limit && ($best eq "" || $span < [lindex $best 0])} { set best [list $span $i $j] }
+      }
+    }
+    if {$best eq ""} break
+    lassign $best span i j
+    set merged [list [concat [lindex $clusters $i 0] [lindex $clusters $j 0]] \
+      [concat [lindex $clusters $i 1] [lindex $clusters $j 1]]]
+    set clusters [lreplace [lreplace $clusters $j $j] $i $i $merged]
   }
-  if {$best eq ""} continue
-  lassign $best error source estimate
-  set name eco_clock_$eco_clock_inserted
-  set new_net [odb::dbNet_create [ord::get_db_block] ${name}_net]
-  $new_net setSigType CLOCK
-  set inst [odb::dbInst_create [ord::get_db_block] $eco_clock_master $name]
-  $inst setLocation $x $y
-  $inst setPlacementStatus PLACED
-  [$inst findITerm A] connect $source
-  [$inst findITerm Y] connect $new_net
-  set latest [tcl::mathfunc::max {*}[lmap iterm $pins {eco_clock_arrival $iterm}]]
-  foreach iterm $pins {
-    $iterm disconnect
-    $iterm connect $new_net
+  return $clusters
+}
+
+set eco_clock_inserted 0
+set eco_clock_cluster_span $::env(ECO_CLOCK_CLUSTER_SPAN)
+dict for {net_name members} $eco_clock_groups {
+  set clusters [eco_clock_clusters [dict values $members] $eco_clock_cluster_span]
+  if {[llength $clusters] > 1} {
+    puts [format "  %s: %d pins in %d clusters of at most %.0f um" $net_name [dict size $members] \
+      [llength $clusters] $eco_clock_cluster_span]
   }
-  incr eco_clock_inserted
-  puts [format "  %s: %d pins of %s (latest %.1f ps) from %s, estimated %.1f ps" $name [llength $pins] \
-    $net_name $latest [$source getName] $estimate]
+  foreach cluster $clusters {
+    lassign $cluster pins points
+    set sum_x 0
+    set sum_y 0
+    foreach point $points {
+      lassign $point x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set x [expr {$sum_x / [llength $pins]}]
+    set y [expr {$sum_y / [llength $pins]}]
+    set net [[ord::get_db_block] findNet $net_name]
+    set best ""
+    foreach ancestor [concat [list $net] [eco_clock_ancestors $net]] {
+      set driver [eco_clock_driver $ancestor]
+      if {$driver eq "" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} continue
+      lassign [[$driver getInst] getLocation] driver_x driver_y
+      set distance [ord::dbu_to_microns [expr {abs($driver_x - $x) + abs($driver_y - $y)}]]
+      set estimate [expr {[eco_clock_arrival $driver] + $eco_clock_wire * $distance + $eco_clock_buffer}]
+      set error [expr {abs($estimate - $eco_clock_mean)}]
+      if {$best eq "" || $error < [lindex $best 0]} { set best [list $error $ancestor $estimate] }
+    }
+    if {$best eq ""} continue
+    lassign $best error source estimate
+    set name eco_clock_$eco_clock_inserted
+    set new_net [odb::dbNet_create [ord::get_db_block] ${name}_net]
+    $new_net setSigType CLOCK
+    set inst [odb::dbInst_create [ord::get_db_block] $eco_clock_master $name]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    [$inst findITerm A] connect $source
+    [$inst findITerm Y] connect $new_net
+    set latest [tcl::mathfunc::max {*}[lmap iterm $pins {eco_clock_arrival $iterm}]]
+    foreach iterm $pins {
+      $iterm disconnect
+      $iterm connect $new_net
+    }
+    incr eco_clock_inserted
+    puts [format "  %s: %d pins of %s (latest %.1f ps, span %.1f um) from %s, estimated %.1f ps" $name \
+      [llength $pins] $net_name $latest [eco_clock_span $points] [$source getName] $estimate]
+  }
 }
 puts "ECO clock: $eco_clock_resized leaf drivers sized up, $eco_clock_inserted leaf buffers added."

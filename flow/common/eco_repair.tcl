@@ -40,8 +40,27 @@ source $::env(FLOW_COMMON)/eco_clock.tcl
 # Slew is repaired to ECO_SLEW_MARGIN percent under its limit, since the route after the edits moves
 # it: top-eco-8 repaired every pin to the limit and read two pins at 328.7 and 331.8 ps after it.
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -verbose
-if {$hold < $eco_hold_margin} {
+# Hold at the inputs of hardened blocks is repaired ECO_BLOCK_HOLD_EXTRA ps above the margin: a
+# clock uncertainty for hold on the blocks' clock pins (ECO_BLOCK_CLOCK_PINS) raises the hold
+# requirement of every check that they capture, that is, of the blocks' input pins, and is taken off
+# again after the repair, so that the SDC that the stage writes does not carry it. The top's views of
+# a slice give each input the hold time of its inside paths, while the slice was closed with 25 ps of
+# minimum input delay: on top-route-12 the top met hold there and missed that budget at four control
+# pins by up to 22.6 ps.
+set eco_block_pins {}
+if {[env_var_exists_and_non_empty ECO_BLOCK_CLOCK_PINS]} {
+  set eco_block_pins [get_pins $::env(ECO_BLOCK_CLOCK_PINS)]
+  if {![llength $eco_block_pins]} { error "ECO: no pin matches $::env(ECO_BLOCK_CLOCK_PINS)" }
+  set_clock_uncertainty -hold $::env(ECO_BLOCK_HOLD_EXTRA) $eco_block_pins
+  puts [format "ECO: hold with %s ps more at %d block clock pins: %.1f ps" $::env(ECO_BLOCK_HOLD_EXTRA) \
+    [llength $eco_block_pins] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+}
+if {[sta::time_sta_ui [sta::worst_slack_cmd min]] < $eco_hold_margin} {
   repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin -verbose
+}
+if {[llength $eco_block_pins]} {
+  unset_clock_uncertainty -hold $eco_block_pins
+  puts [format "ECO: hold after its repair, without the blocks' extra: %.1f ps" [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 }
 
 # SETUP
@@ -169,28 +188,46 @@ dict for {name entry} $before {
 puts "ECO: [dict size $dirty] nets touched."
 
 # WIRES OFF
-# Every signal net loses its wires after the incremental global route and is routed again along its
-# guides. The extraction ahead of the repair has dropped the router's patches from every wire that
-# stays, so no net may keep its old routing. Unwiring only the touched nets also met 1,065,274
-# violations in the detailed route's first round on a slice trial (slice-eco-2), which then stopped
-# with a segmentation fault, against 7,185 in the slice's own first round.
+# ECO_UNWIRE=touched: the touched nets lose their wires after the incremental global route (on the
+# slice trial slice-eco-4 that route had already removed the wires of all 23 touched nets), and the
+# detailed route routes them along their new guides beside every other net's kept wires; slice-eco-4
+# routed to 0 violations in six rounds, the first with 277. The wires of
+# this session were never extracted (eco.tcl reads the source's SPEF from a session of its own), so
+# they keep the router's patches; an earlier form extracted here first, and a route of the touched
+# nets alone then met 1,065,274 violations in its first round on a slice trial (slice-eco-2).
+# ECO_UNWIRE=all: every signal net loses its wires and is routed again along its guides.
+# A route that leaves any violation fails the stage (the make target then runs the stage again with
+# ECO_UNWIRE=all).
+set eco_unwire $::env(ECO_UNWIRE)
+if {$eco_unwire ni {touched all}} { error "ECO: ECO_UNWIRE is $eco_unwire, not touched or all" }
 global_route -end_incremental -allow_congestion
 set unwired 0
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} continue
+  if {$eco_unwire eq "touched" && ![dict exists $dirty [$net getName]]} continue
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
     incr unwired
   }
 }
-puts "ECO: $unwired nets unwired."
+puts "ECO: $unwired nets unwired ($eco_unwire)."
 
 # ROUTE
-set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1]
+set eco_drc_report $::env(REPORTS_DIR)/eco_route_drc.rpt
+set route_args [list -output_drc $eco_drc_report -verbose 1]
 if {[env_var_exists_and_non_empty OR_SEED]} { lappend route_args -or_seed $::env(OR_SEED) }
 detailed_route {*}$route_args
 if {![design_is_routed]} { error "ECO: the design has unrouted nets" }
+if {![file exists $eco_drc_report]} { error "ECO: the route wrote no $eco_drc_report" }
+set eco_route_violations 0
+set file [open $eco_drc_report]
+foreach line [split [read $file] \n] {
+  if {[string match "violation type:*" [string trim $line]]} { incr eco_route_violations }
+}
+close $file
+puts "ECO: $eco_route_violations violations after the route."
+if {$eco_route_violations} { error "ECO: the route left $eco_route_violations violations" }
 
 # FILL
 filler_placement $::env(FILL_CELLS)
