@@ -58,20 +58,23 @@ top-route: top-grt
 # (flow/common/eco.tcl). The final stage reads its result under the route's name.
 # The clock-pin limits are read at SS, where the ECO times (flow/common/eco_clock.tcl).
 # New clock leaves span at most 40 um (half the perimeter of their pins' box). Hold at the slices' inputs
-# is repaired 30 ps above the margin, for the slices' 25 ps minimum input delay (flow/common/eco_repair.tcl).
+# is repaired up to the slices' 25 ps minimum input delay budget, counted from their least register
+# clock latency at FF, with 15 ps to spare (flow/common/eco_block_inputs.tcl).
 # Only the nets that the repair touched are routed again; if that route fails or leaves a violation,
 # the stage runs again with every signal net routed again (its first log is kept as 5_4_eco_touched.log).
 TOP_ECO_SETTINGS = ECO_SETUP_MARGIN=3 ECO_SETUP_PASSES=12 ECO_HOLD_MARGIN=8 ECO_SLEW_MARGIN=10 \
 	ECO_CLOCK_SLEW=75 ECO_PORT_SKEW=40 ECO_CLOCK_WIRE_DELAY=0.4 ECO_CLOCK_BUFFER_DELAY=25 \
 	ECO_CLOCK_DRIVER_LIMIT=12 ECO_CLOCK_BUFFER=BUFx12_ASAP7_75t_L ECO_CLOCK_PORT_EXCLUDE='scan_* test_mode' \
-	ECO_CLOCK_CLUSTER_SPAN=40 ECO_BLOCK_CLOCK_PINS='u_slice_*/clk' ECO_BLOCK_HOLD_EXTRA=30 ECO_UNWIRE=touched
+	ECO_CLOCK_CLUSTER_SPAN=40 ECO_UNWIRE=touched ECO_BLOCK_INPUTS='u_slice_*/*' ECO_BLOCK_CORNER=fast \
+	ECO_BLOCK_CLOCK_FILE=$(abspath $(TOP_SLICE_DIR))/snoop_slice_clock_fast.txt ECO_BLOCK_INPUT_BUDGET=25 \
+	ECO_BLOCK_INPUT_MARGIN=15
 TOP_ECO = $(TOP_ORFS) run RUN_SCRIPT=$(abspath flow/common/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco \
 	ECO_SOURCE=5_route_unrepaired.odb ECO_SDC=5_route.sdc ECO_RESULT=5_route.odb $(TOP_ECO_SETTINGS)
 TOP_ECO_RUN = { $(TOP_ECO) || { mv $(TOP_WORK)/logs/5_4_eco.log $(TOP_WORK)/logs/5_4_eco_touched.log && \
 	$(TOP_ECO) ECO_UNWIRE=all; }; }
 TOP_UNREPAIRED = $(TOP_WORK)/results/5_route_unrepaired.odb
 top-eco: top-route
-	$(call run_stage,TOP,eco,{ [ -f $(TOP_UNREPAIRED) ] || cp $(TOP_WORK)/results/5_route.odb $(TOP_UNREPAIRED); } && $(TOP_ECO_RUN),results/5_route.odb,flow/common/eco.tcl flow/common/eco_repair.tcl flow/common/eco_clock.tcl flow/common/eco_extract.tcl,$(TOP_ECO_SETTINGS))
+	$(call run_stage,TOP,eco,{ [ -f $(TOP_UNREPAIRED) ] || cp $(TOP_WORK)/results/5_route.odb $(TOP_UNREPAIRED); } && $(TOP_ECO_RUN),results/5_route.odb,flow/common/eco.tcl flow/common/eco_repair.tcl flow/common/eco_clock.tcl flow/common/eco_extract.tcl flow/common/eco_block_inputs.tcl,$(TOP_ECO_SETTINGS))
 
 # SLVT SWAP
 # The final stage's hook swaps the named cells for their SLVT twins (flow/bowerbird/final_connect.tcl),

@@ -1,7 +1,8 @@
 # ECO ON THE ROUTED DATABASE
 # The top's eco stage, between the detailed route and the final stage, and `make slice-eco-trial` on a
 # copy of the routed slice. It times ECO_SOURCE on parasitics extracted from its wires at each corner.
-# Where setup, hold and slew all meet their margins the routed database is copied on unchanged. Otherwise
+# Where setup, hold and slew all meet their margins, and every input of a hardened block its hold
+# budget's gap (eco_block_inputs.tcl), the routed database is copied on unchanged. Otherwise
 # slew and hold are repaired by the resizer, setup by sizing up cells on the failing paths, the new and
 # resized cells are legalized with every other cell locked, the nets that the repair touched (or, with
 # ECO_UNWIRE=all, every signal net) lose their wires and are routed again, and the fill is put back.
@@ -52,15 +53,10 @@ foreach corner $::env(CORNERS) { read_spef -corner $corner $eco_before_spef }
 set eco_before [eco_figures]
 eco_report before $eco_before
 lassign $eco_before setup hold setup_tns hold_tns slew
-# Hold at the blocks' inputs counts with its extra requirement (eco_repair.tcl, SLEW AND HOLD).
-set eco_block_hold $hold
-if {[env_var_exists_and_non_empty ECO_BLOCK_CLOCK_PINS]} {
-  set_clock_uncertainty -hold $::env(ECO_BLOCK_HOLD_EXTRA) [get_pins $::env(ECO_BLOCK_CLOCK_PINS)]
-  set eco_block_hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
-  unset_clock_uncertainty -hold [get_pins $::env(ECO_BLOCK_CLOCK_PINS)]
-  puts [format "ECO before: hold %.1f ps with %s ps more at the blocks' inputs" $eco_block_hold $::env(ECO_BLOCK_HOLD_EXTRA)]
-}
-set eco_needed [expr {$setup < $eco_setup_margin || $eco_block_hold < $eco_hold_margin || $slew > 0}]
+# Block inputs under their hold budget's gap need a repair too (eco_block_inputs.tcl).
+source $::env(FLOW_COMMON)/eco_block_inputs.tcl
+set eco_block_short [eco_block_report before]
+set eco_needed [expr {$setup < $eco_setup_margin || $hold < $eco_hold_margin || $slew > 0 || $eco_block_short > 0}]
 # WRITE
 # Without a repair the source file itself is copied.
 source $::env(FLOW_COMMON)/wire_patches.tcl
@@ -69,13 +65,14 @@ if {$eco_needed} {
   puts "ECO: [wire_patches $block] router patches in the database written."
   orfs_write_db $::env(RESULTS_DIR)/$::env(ECO_RESULT)
 } else {
-  puts "ECO: setup, hold and slew meet their margins, nothing to repair."
+  puts "ECO: setup, hold, slew and the block inputs meet their margins, nothing to repair."
   file copy -force $::env(RESULTS_DIR)/$::env(ECO_SOURCE) $::env(RESULTS_DIR)/$::env(ECO_RESULT)
 }
 orfs_write_sdc $::env(RESULTS_DIR)/[file rootname $::env(ECO_RESULT)].sdc
 if {$eco_needed} {
   eco_parasitics after
   eco_report after [eco_figures]
+  eco_block_report after
 }
 file delete $::env(RESULTS_DIR)/eco_before.spef $::env(RESULTS_DIR)/eco_after.spef
 

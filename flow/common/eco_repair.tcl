@@ -40,28 +40,16 @@ source $::env(FLOW_COMMON)/eco_clock.tcl
 # Slew is repaired to ECO_SLEW_MARGIN percent under its limit, since the route after the edits moves
 # it: top-eco-8 repaired every pin to the limit and read two pins at 328.7 and 331.8 ps after it.
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -verbose
-# Hold at the inputs of hardened blocks is repaired ECO_BLOCK_HOLD_EXTRA ps above the margin: a
-# clock uncertainty for hold on the blocks' clock pins (ECO_BLOCK_CLOCK_PINS) raises the hold
-# requirement of every check that they capture, that is, of the blocks' input pins, and is taken off
-# again after the repair, so that the SDC that the stage writes does not carry it. The top's views of
-# a slice give each input the hold time of its inside paths, while the slice was closed with 25 ps of
-# minimum input delay: on top-route-12 the top met hold there and missed that budget at four control
-# pins by up to 22.6 ps.
-set eco_block_pins {}
-if {[env_var_exists_and_non_empty ECO_BLOCK_CLOCK_PINS]} {
-  set eco_block_pins [get_pins $::env(ECO_BLOCK_CLOCK_PINS)]
-  if {![llength $eco_block_pins]} { error "ECO: no pin matches $::env(ECO_BLOCK_CLOCK_PINS)" }
-  set_clock_uncertainty -hold $::env(ECO_BLOCK_HOLD_EXTRA) $eco_block_pins
-  puts [format "ECO: hold with %s ps more at %d block clock pins: %.1f ps" $::env(ECO_BLOCK_HOLD_EXTRA) \
-    [llength $eco_block_pins] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
-}
+# Inputs of the slices under their hold budget's gap get their missing part as a minimum delay for
+# the hold repair, taken off after it, so that the SDC that the stage writes does not carry it
+# (eco_block_inputs.tcl).
+set eco_block_pins [eco_block_hold_apply $eco_hold_margin]
 if {[sta::time_sta_ui [sta::worst_slack_cmd min]] < $eco_hold_margin} {
   repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin -verbose
 }
-if {[llength $eco_block_pins]} {
-  unset_clock_uncertainty -hold $eco_block_pins
-  puts [format "ECO: hold after its repair, without the blocks' extra: %.1f ps" [sta::time_sta_ui [sta::worst_slack_cmd min]]]
-}
+eco_block_hold_release $eco_block_pins
+puts [format "ECO: hold after its repair: %.1f ps" [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+eco_block_report "after the hold repair"
 
 # SETUP
 # The cells on the failing setup paths, and the clock-balance buffers that clock their launching
