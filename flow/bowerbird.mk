@@ -77,10 +77,12 @@ top-eco: top-route
 	$(call run_stage,TOP,eco,{ [ -f $(TOP_UNREPAIRED) ] || cp $(TOP_WORK)/results/5_route.odb $(TOP_UNREPAIRED); } && $(TOP_ECO_RUN),results/5_route.odb,flow/common/eco.tcl flow/common/eco_repair.tcl flow/common/eco_clock.tcl flow/common/eco_extract.tcl flow/common/eco_block_inputs.tcl,$(TOP_ECO_SETTINGS))
 
 # SLVT SWAP
-# The final stage's hook swaps the named cells for their SLVT twins (flow/bowerbird/final_connect.tcl),
-# with the SLVT views loaded in that stage only. The ECO stage's second route of top-route-12 left
-# _46852_ (INVx3 on frag_line[2]) at 320.14 ps of slew against 320 ps at SS.
-TOP_FINAL_SETTINGS = ASAP7_USE_VT='LVT SLVT' TOP_VT_SWAP='_46852_'
+# The final stage's hook swaps the cells named in TOP_VT_SWAP for their SLVT twins
+# (flow/bowerbird/final_connect.tcl), with the SLVT views loaded in that stage only. top-route-12's
+# ECO route left _46852_ (INVx3 on frag_line[2]) at 320.14 ps of slew against 320 ps at SS, and its
+# final stage swapped it at commit 55e6648; top-route-13's ECO route left no slew over its limit, so
+# the list is empty.
+TOP_FINAL_SETTINGS = ASAP7_USE_VT='LVT SLVT' TOP_VT_SWAP=''
 
 top-final: top-eco
 	$(call run_stage,TOP,final,$(TOP_ORFS) $(TOP_FINAL_SETTINGS) do-finish do-gds,results/6_final.gds,,$(TOP_FINAL_SETTINGS))
