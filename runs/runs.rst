@@ -894,6 +894,28 @@ core.
      - 0 (router)
      - 81,102
      - :doc:`closure`
+   * - slice-eco-4
+     - ``snoop_slice``
+     - 98de84e
+     - the ECO stage on a copy of the rebuilt slice-route-15's route (3 threads, margins 15 and 18 ps): extraction in a child session, 4 hold buffers, 1 slew buffer, 3 cells sized, the 23 touched nets routed again to 0 violations in six rounds, all 54,755 router patches kept
+     - +28.9 (stage's extraction after its route)
+     - 0
+     - +18.1
+     - not run
+     - 0 (router)
+     - 14,114
+     - :doc:`closure`
+   * - top-route-13
+     - ``bowerbird``
+     - 2403eed (flow d25cbaa)
+     - both levels from an empty build; the slice repeats slice-route-15 and the top repeats top-route-12 through its detailed route; the ECO stage split the byte-enable leaf's slow pins into two clusters, repaired 95 slice inputs to their hold budget's gap (475 hold buffers, 17 slew buffers), its touched-net route stopped on DRT-1231 and it routed every signal net again (2 h 1 min, 0 violations, hold -7.4 ps); sign-off (10 threads, recorded) failed slack (hold -5.86 ps at SS, one input port path), levels (the rebuilt slice not signed off in this build) and clocks (the stale pending row alone); clock slew 59.7 ps of 60 at TT
+     - +22.0 (sign-off)
+     - 0
+     - -5.86 (sign-off, SS)
+     - 0 (26.67%)
+     - 0 (router)
+     - 81,102
+     - :doc:`closure`
    * - top-cts-gates-1
      - ``bowerbird``
      - ec59af7 (branch ``clock-gate-split``)

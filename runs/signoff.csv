@@ -1,19 +1,19 @@
 name,figure,value
 bowerbird,bench_bist_cycles,2565
 bowerbird,bench_fragments_per_kcycle,1000
-bowerbird,cell_area_um2,8836.22
+bowerbird,cell_area_um2,8850.23
 bowerbird,core_area_um2,81101.6
 bowerbird,die_area_um2,82360.9
 bowerbird,excepted_endpoints,852
 bowerbird,exceptions,24
-bowerbird,hold_slack_ns,0.004427
+bowerbird,hold_slack_ns,-0.005861
 bowerbird,max_delays_ns,11
 bowerbird,period_ns,1
-bowerbird,power_mw,280.534
-bowerbird,setup_slack_ns,0.020981
+bowerbird,power_mw,93.9121
+bowerbird,setup_slack_ns,0.021957
 bowerbird,synth_cells,39091
 bowerbird,timed_endpoints,79843
-bowerbird,wire_length_um,835816
+bowerbird,wire_length_um,836906
 snoop_slice,bench_bist_cycles,2565
 snoop_slice,bench_fragments_per_kcycle,1000
 snoop_slice,cell_area_um2,4620.36

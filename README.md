@@ -12,9 +12,9 @@ writes the lines to the channel's memory controller. It runs on the channel's
 register files), egress, completions, the APB registers, memory BIST and the
 pass-through of the I/O stack's inbound channel.
 
-![Routed top, top-route-12 after its ECO and final stages](runs/bowerbird_route_12.png)
+![Routed top, top-route-13 after its ECO and final stages](runs/bowerbird_route_13.png)
 
-The picture is the routed top of run top-route-12 after its ECO and final
+The picture is the routed top of run top-route-13 after its ECO and final
 stages (commit 2403eed's RTL): the four slices stand in the corners, the east pair
 mirrored so that every slice's pins face the 90 um spine, and the nine
 write-buffer register files stand in two columns at mid-height of the
@@ -34,7 +34,7 @@ a7cb021). For the top's timing, the west snoop port now registers its grant
 and the update router compares an eviction with the update a cycle ahead,
 with the same behaviour cycle for cycle (commit 2403eed). The slice's RTL did
 not change, so slice-route-15 stands; the top's layout on this RTL is
-top-route-12 (below). The layouts signed off before the mends are those of
+top-route-13 (below). The layouts signed off before the mends are those of
 commit 945b52b.
 
 - The slice, `snoop_slice`, is **signed off** on this RTL and bench
@@ -44,20 +44,22 @@ commit 945b52b.
   drop 0.385%, mutants 28 of 30 and 20 of 20 in control logic, 99.59% of
   lines and 99.10% of branches. Its drop with every macro in BIST (1.035%
   and 1.171% against 1.0%) is a miss of the project's own check.
-- The top, `bowerbird`, is **not signed off** on this RTL. Its layout
-  top-route-12 (slice-route-15's views, 12 threads, commit 2403eed's RTL)
-  failed sign-off on one check (`SIGNOFF FAIL`, 28 passed, recorded): two
-  clock pins read 105.46 ps of slew against 60 ps at TT, on a clock leaf
-  that the ECO stage's clock step added and that reaches one register
-  140 um from the other six (item in `signoff/pending`). Every other check
-  passed: setup +33.1 ps between registers and +21.0 ps at the outputs,
-  hold +4.4 ps, port-register skew 33.4 of 50 ps, worst slew 308.4 of
-  320 ps, IR drop 1.923%, 0 routing violations, LVS, DRC in the 165 of
-  825 windows that its deck read, mutants 28 of 30 and 20 of 20, 99.82% of lines and 99.42% of
-  branches. Its final stage swaps one INVx3 for its SLVT twin of the same
-  footprint (`TOP_VT_SWAP`), since the ECO stage's route left it at
-  320.14 ps of slew. The top that passed sign-off, top-route-10, is of
-  commit 8f8b99a's RTL, before the mends.
+- The top, `bowerbird`, is **not signed off** on this RTL, so the layout
+  that is signed off (top-route-10, commit 8f8b99a's RTL, before the mends)
+  still has the west response port's deadlock. The top's layout on this
+  RTL, top-route-13 (slice-route-15's views, 12 threads, flow at d25cbaa
+  with an empty SLVT swap list), failed sign-off (`SIGNOFF FAIL`, 26
+  passed, recorded) on three checks: hold at SS misses by 5.86 ps on
+  one endpoint, the input port `mesh_req_byte_enable[50]` to its ingress
+  register (item in `signoff/pending`); `levels`, since the slice's GDS,
+  rebuilt in this folder, has had no sign-off run of its own there (the
+  rebuild repeats slice-route-15, whose recorded sign-off stands); and
+  `clocks`, on the pending row of top-route-12's clock slew alone, which
+  now fails nothing and has been removed. Every other check passed: setup
+  +22.0 ps, clock slew 59.7 of 60 ps at TT (top-route-12: 105.46 ps),
+  port-register skew 48.2 of 50 ps, IR drop 1.887%, 0 routing violations
+  and 836,906 um of wire, LVS, DRC in the windows read, mutants and
+  coverage as before (99.82% of lines and 99.42% of branches).
 - The fragment throughput target is met on the workload (1,000 fragments
   per 1,000 cycles on the default seed; seeds 1 to 40 mean 999.95, lowest
   999) but **missed** on the rewrite workload (`make rewrite-workload`, mean
@@ -68,10 +70,16 @@ commit 945b52b.
   slice's own solution spreads it, since sign-off takes it at the centre of
   each slice pin. The bumps alternate up each column, 35 a rail (`make
   top-bumps`).
-- The ECO stage no longer writes a database after an extraction (commit
-  9b96c8e), and after a repair it routes every signal net again. The
-  earlier touched-nets mode, which slice-eco-2 and top-eco-8 ran, is at
-  commit 9909fe8.
+- The ECO stage extracts the routed source in a child session, so its own
+  wires keep the router's patches, and routes again only the nets that its
+  repair touched; if that route fails or leaves a violation, the stage runs
+  again with every signal net routed again. On top-route-13 the touched
+  route stopped on DRT-1231 (a register pin without access point) and the
+  whole route ran. The stage also repairs hold at each slice input up to
+  the slice's 25 ps budget, and splits the pins that its clock step moves
+  into clusters of at most 40 um. The SLVT swap of one INVx3 that
+  top-route-12's final stage needed ran at commit 55e6648; the mechanism
+  (`TOP_VT_SWAP`) stays, with an empty list.
 
 Each level's flow runs on a thread count pinned in its own flow file (the
 slice on 3, the top on 12), since the detailed route's result depends on it.
@@ -86,34 +94,36 @@ own check has measured stand in `signoff/pending`.
 | Fragment throughput (workload: writes of about 4 KB, every seventh request a write of 1 to 128 bytes, peers answering after 260 to 463 cycles, memory after 10 to 60; rewrite workload: writes of 256 bytes to 4 KB over four regions written again while older writes of them await answers, fills of their lines on offer in about 30% of cycles) | at least 1,000 per 1,000 cycles, at most 64 snoops awaiting answers | workload 1,000 on the default seed, seeds 1 to 40 mean 999.95, lowest 999 (seeds 4 and 27); 66 beats behind a starving update taken in 66 cycles (bench `line_waits`); rewrite workload mean 982.38 over seeds 1 to 8, lowest 1,000-cycle window 475 | bench and `make workload-seeds` at 9e36bde; `make rewrite-workload` at 2403eed | met on the workload, **missed** on the rewrite workload (R45) |
 | No-snoop latency | at most 7 cycles | 6 cycles at every slice | `make latency` at 3d86e2d | met |
 | BIST over all 41 macros | at most 4,000 cycles | 2,565 cycles, all pass | bench bist | met |
-| Setup at SS, 5% OCV, 30 ps uncertainty | 0 ps | slice-route-15 +11.7 ps; top-route-12 +21.0 ps | sign-off runs | met |
-| Hold at SS and FF | 0 ps | slice-route-15 +16.3 ps; top-route-12 +4.4 ps | sign-off runs | met |
-| Port-register skew | 50 ps | slice 10.7 ps; top 33.4 ps (top-route-12) | sign-off `clocks` | met |
-| Threshold voltage | SLVT at most 25% of cells | slice 0 of 32,872 cells; top 1 of 56,622 | `make slvt-share` on slice-route-15 and top-route-12 | met |
-| Macro margin in `func` | at least 60 ps | slice 173.3 ps, top 62.0 ps | `make macro-margin` on slice-route-15 and top-route-12 | met |
-| Scan | at most 360 flops a chain, none crossing a slice | 101 chains, at most 330 flops, every chain flushed with one capture | `make scan-shift` on slice-route-15 and top-route-12 | met |
+| Setup at SS, 5% OCV, 30 ps uncertainty | 0 ps | slice-route-15 +11.7 ps; top-route-13 +22.0 ps | sign-off runs | met |
+| Hold at SS and FF | 0 ps | slice-route-15 +16.3 ps; top-route-13 -5.86 ps at SS on one input port path | sign-off runs | **missed** at the top |
+| Port-register skew | 50 ps | slice 10.7 ps; top 48.2 ps (top-route-13) | sign-off `clocks` | met |
+| Threshold voltage | SLVT at most 25% of cells | slice 0 of 32,872 cells; top 0 (top-route-13) | `make slvt-share` on slice-route-15 and top-route-13 | met |
+| Macro margin in `func` | at least 60 ps | slice 173.3 ps, top 65.9 ps | `make macro-margin` on slice-route-15 and top-route-13 | met |
+| Scan | at most 360 flops a chain, none crossing a slice | 101 chains, at most 330 flops, every chain flushed with one capture | `make scan-shift` on slice-route-15 and top-route-13 | met |
 | Slice utilization, routed | 54% +/- 2 | 55.01% (slice-route-15) | `make slice-utilization` | met |
-| Static IR drop, workload | 1.0% in the slice, 2.0% in the top | slice 0.38% and 0.39% (slice-route-15); top 1.923% and 1.907% (sign-off), 1.900% and 1.833% with each slice's current at its pins (`make top-ir`), top-route-12 | sign-off `ir`, `make top-ir` | met |
-| Static IR drop, every macro in BIST | as above | slice 1.035% and 1.171% (slice-route-15); top 2.375% and 2.282% (top-route-12) | `make bist-ir` | open |
+| Static IR drop, workload | 1.0% in the slice, 2.0% in the top | slice 0.38% and 0.39% (slice-route-15); top 1.887% (sign-off, top-route-13); 1.900% and 1.833% with each slice's current at its pins (`make top-ir` on top-route-12; not run on top-route-13, whose build holds no slice sign-off report) | sign-off `ir`, `make top-ir` | met at sign-off |
+| Static IR drop, every macro in BIST | as above | slice 1.035% and 1.171% (slice-route-15); top 2.368% and 2.258% (top-route-13; top-route-10 2.107% and 2.269%) | `make bist-ir` | open |
 | Die area (goal) | slice 14,114 um2, die 82,361 um2 | slice 14,113.4 um2; die 82,360.9 um2 | sign-off runs | met |
-| Flat timing | 0 ps in every mode and corner | setup +11.73 ps, hold +9.11 ps at SS and +4.43 ps at FF in func, bist and shift | `make flat-timing` on slice-route-15 and top-route-12 | met |
-| Slice port budgets | within the slice's budgets, slice side within 10 ps of the slice alone | top-side input hold budgets of 25 ps missed at a few control pins of every slice (worst 2.4 ps at `update_valid` of `u_slice_ne`); slice side of every slice off by up to 24.8 ps (`rst_n`) | `make port-budgets` on slice-route-15 and top-route-12 | open |
+| Flat timing | 0 ps in every mode and corner | hold -5.86 ps at SS in func, bist and shift (the endpoint that sign-off fails) | `make flat-timing` on slice-route-15 and top-route-13 | **missed** |
+| Slice port budgets | within the slice's budgets, slice side within 10 ps of the slice alone | one top-side input hold budget of 25 ps missed (`frag_valid` of `u_slice_ne`, 16.0 ps; four on top-route-12); slice side of every slice off by up to 24.8 ps (`rst_n`) | `make port-budgets` on slice-route-15 and top-route-13 | open |
 | Control outputs after reset | never unknown | none unknown | `make reset-xcheck` at 4f0a6ea and 3d86e2d | met |
 | Mutants caught | 26 of 30, 14 of 20 in control logic | slice 28 and 20, top 28 and 20 | slice sign-off and top function run at 9e36bde | met |
 | Coverage | 90% of lines and branches | slice 99.59% and 99.10%, top 99.82% and 99.42% | slice sign-off and top function run at 9e36bde | met |
 | Slice size | 23,000 cells planned | 29,770 cells at synthesis | slice sign-off (size check passes against the locked 46,000) | over the plan |
-| Top size | 18,000 cells planned | 39,091 cells at synthesis, 36,688 judged | top-route-12 sign-off (size check passes against the locked limit) | over the plan |
+| Top size | 18,000 cells planned | 39,091 cells at synthesis | top-route-13 sign-off (size check passes against the locked limit) | over the plan |
 
 Figures of the SRAM macros' power rest on typical-only models and the
 specification's estimates, so every power and IR figure is an estimate.
 
 ### Open
 
-- the top's clock slew on top-route-12 (2 pins at 105.46 ps against 60 ps
-  at TT): the ECO stage's clock step must split off a register that stands
-  140 um from the rest of its leaf, and the stage, its route, the final
-  stage and sign-off must run again (about 3 h). Until then the top has no
-  signed-off layout on this RTL;
+- the top's hold on top-route-13 (-5.86 ps at SS, one input port path):
+  the ECO stage's hold repair, judged on the source's parasitics with its
+  new buffers' nets estimated, left +8.0 ps, and its route of every signal
+  net took 15.4 ps back. The ECO stage must repair with more margin, or a
+  second ECO round must follow, then the final stage and sign-off of both
+  levels. Until then the top has no signed-off layout on this RTL, and
+  issues of the west response port's deadlock stand on the signed-off one;
 - the rewrite workload's throughput (R45): a third beat of a starving
   update's partial tag waits in the ingress register, and parked beats keep
   their requests live, so the 16 request entries can run out. Probes in
@@ -123,14 +133,15 @@ specification's estimates, so every power and IR figure is an estimate.
   write of its line that does not follow the eviction (R42); the interface
   states that order as free, and no bench case or model run checks it;
 - DRC of the top reads 165 of its 825 windows in each sign-off run; the
-  other windows of top-route-12 have not been read;
-- the BIST drop of the slice (1.035% and 1.171%) and of the top (2.375% and
-  2.282% on top-route-12), each over its share, though each worst node
+  other windows of top-route-13 have not been read;
+- the BIST drop of the slice (1.035% and 1.171%) and of the top (2.368% and
+  2.258% on top-route-13, above top-route-10's 2.107% on VDD), each over its share, though each worst node
   lies where the other level's drop is small;
-- the port budgets: on top-route-12 the top's input hold budgets of 25 ps
-  at a few control pins of every slice (2.4 to 9.3 ps), which top-route-10
-  met, and the slice-side timing of every slice, off the slice alone by up
-  to 24.8 ps at `rst_n`;
+- the port budgets: on top-route-13 one top input hold budget of 25 ps
+  (`frag_valid` of `u_slice_ne`, 16.0 ps), which the ECO stage had met
+  before its route, and the slice-side timing of every slice, off the
+  slice alone by up to 24.8 ps at `rst_n` (top-route-10: `u_slice_nw`
+  alone, 23.2 ps);
 - the top's placement, which swings with small changes of its input. On
   slice-route-14's views its global route ended at -101.2 ps behind
   egress's lookup of the request's first line across the spine
