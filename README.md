@@ -122,8 +122,9 @@ specification's estimates, so every power and IR figure is an estimate.
   new buffers' nets estimated, left +8.0 ps, and its route of every signal
   net took 15.4 ps back. The ECO stage must repair with more margin, or a
   second ECO round must follow, then the final stage and sign-off of both
-  levels. Until then the top has no signed-off layout on this RTL, and
-  issues of the west response port's deadlock stand on the signed-off one;
+  levels. Until then the top has no signed-off layout on this RTL, and the
+  signed-off layout (top-route-10) still has the west response port's
+  deadlock;
 - the rewrite workload's throughput (R45): a third beat of a starving
   update's partial tag waits in the ingress register, and parked beats keep
   their requests live, so the 16 request entries can run out. Probes in
